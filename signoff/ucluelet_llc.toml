@@ -1,0 +1,2 @@
+include = "signoff/ucluelet_llc.limits.toml"
+design = "design.json"
