@@ -1,0 +1,79 @@
+# Ucluelet-LLC implementation flow
+include flow/settings/common.mk
+include flow/settings/synth.mk
+include flow/settings/floorplan.mk
+include flow/settings/place.mk
+include flow/settings/scan.mk
+export
+
+BUILD = build/flow
+STAGE = python3 flow/stage.py
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+OPENROAD_PYTHON = openroad -python -no_init -exit -threads $(THREADS)
+COMMON = flow/settings/common.mk flow/common.tcl
+
+.PHONY: synth floorplan pins grid place scan repair detail flow picture ci-flow check-floorplan model clean-flow run
+
+synth:
+	@mkdir -p $(BUILD)/reports
+	@$(STAGE) synth --inputs $(RTL_FILES) $(COMMON) flow/settings/synth.mk flow/synth.tcl flow/synth_odb.tcl \
+	  --outputs $(BUILD)/1_synth.odb -- \
+	  sh -c 'yosys -q -l $(BUILD)/logs/yosys.log -c flow/synth.tcl && $(OPENROAD) flow/synth_odb.tcl'
+
+floorplan: synth
+	@$(STAGE) floorplan --after synth --inputs $(COMMON) flow/settings/floorplan.mk flow/floorplan.tcl \
+	  flow/floorplan.py flow/scan_swap.py --outputs $(BUILD)/2_floorplan.odb -- \
+	  sh -c '$(OPENROAD) flow/floorplan.tcl && $(OPENROAD_PYTHON) flow/floorplan.py && $(OPENROAD_PYTHON) flow/scan_swap.py'
+
+pins: floorplan
+	@$(STAGE) pins --after floorplan --inputs $(COMMON) flow/settings/floorplan.mk flow/pins.py \
+	  --outputs $(BUILD)/3_pins.odb -- $(OPENROAD_PYTHON) flow/pins.py
+
+grid: pins
+	@$(STAGE) grid --after pins --inputs $(COMMON) flow/settings/floorplan.mk flow/grid.tcl \
+	  --outputs $(BUILD)/4_grid.odb -- $(OPENROAD) flow/grid.tcl
+
+place: grid
+	@$(STAGE) place --after grid --inputs $(COMMON) flow/settings/place.mk flow/place.tcl $(FUNC_SDC) \
+	  --outputs $(BUILD)/5_place.odb -- $(OPENROAD) flow/place.tcl
+
+scan: place
+	@$(STAGE) scan --after place --inputs $(COMMON) flow/settings/scan.mk flow/scan_stitch.py flow/timing.tcl \
+	  $(FUNC_SDC) $(SHIFT_SDC) --outputs $(BUILD)/6_scan.odb -- \
+	  sh -c '$(OPENROAD_PYTHON) flow/scan_stitch.py && \
+	  TIMING_ODB=6_scan.odb TIMING_SDC=$(FUNC_SDC) TIMING_REPORT=scan_func $(OPENROAD) flow/timing.tcl && \
+	  TIMING_ODB=6_scan.odb TIMING_SDC=$(SHIFT_SDC) TIMING_REPORT=scan_shift $(OPENROAD) flow/timing.tcl'
+
+repair: scan
+	@$(STAGE) repair --after scan --inputs $(COMMON) flow/settings/place.mk flow/repair.tcl $(FUNC_SDC) \
+	  --outputs $(BUILD)/7_repair.odb -- $(OPENROAD) flow/repair.tcl
+
+detail: repair
+	@$(STAGE) detail --after repair --inputs $(COMMON) flow/settings/place.mk flow/detail.tcl flow/timing.tcl \
+	  $(FUNC_SDC) $(SHIFT_SDC) --outputs $(BUILD)/8_detail.odb -- \
+	  sh -c '$(OPENROAD) flow/detail.tcl && \
+	  TIMING_ODB=8_detail.odb TIMING_SDC=$(FUNC_SDC) TIMING_REPORT=detail_func $(OPENROAD) flow/timing.tcl && \
+	  TIMING_ODB=8_detail.odb TIMING_SDC=$(SHIFT_SDC) TIMING_REPORT=detail_shift $(OPENROAD) flow/timing.tcl'
+
+flow: detail
+
+check-floorplan: scan
+	CHECK_ODB=$(BUILD)/6_scan.odb $(OPENROAD_PYTHON) flow/checks/floorplan_check.py
+
+# Layout picture of the placed design
+PICTURE ?= $(BUILD)/reports/placed.png
+picture: detail
+	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/8_detail.def -rd picture=$(PICTURE) -rd width=1600 -rd height=1080
+
+ci-flow:
+	bash flow/ci.sh
+
+model:
+	$(MAKE) -C model model
+
+clean-flow:
+	rm -rf $(BUILD)/keys
+
+# A command in the flow's environment, for work by hand
+run:
+	$(CMD)

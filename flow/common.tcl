@@ -1,0 +1,52 @@
+# Libraries and layers shared by every OpenROAD stage
+set build $::env(BUILD)
+set_thread_count $::env(THREADS)
+
+proc read_libraries {} {
+  read_liberty $::env(SLOW_LIB)
+  foreach lib $::env(MACRO_SLOW_LIBS) {
+    read_liberty $lib
+  }
+}
+
+proc read_views {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  read_libraries
+}
+
+proc load_stage {odb} {
+  read_libraries
+  read_db $::env(BUILD)/$odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Signal layers and their global-route headroom
+proc routing_layers {} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+}
+
+# Constraints, held to match every name and reach every endpoint
+proc read_constraints {sdc} {
+  read_sdc $sdc
+  set problems [with_output_to_variable report {
+    check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  }]
+  if {[string trim $report] ne ""} {
+    puts $report
+    error "check_setup found problems with $sdc"
+  }
+}
+
+# The flow leaves scan_en and test_mode free, so that repair buffers the enable and
+# the reset bypass and times shift paths too. Sign-off holds them in each mode.
+proc free_test_controls {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}

@@ -1,0 +1,984 @@
+  // Tests of the slice, one task per run
+
+  int probe_tag;
+
+  function automatic line_t probe_line(int set);
+    probe_tag++;
+    return line_at(4000 + probe_tag, set);
+  endfunction
+
+  task automatic expect_true(bit condition, string text);
+    if (!condition) begin
+      fail(text);
+    end
+  endtask
+
+  // snoops of one line seen since a point in the log
+  function automatic int snoops_of(line_t line, bit op, bit [3:0] mask, longint since);
+    int count;
+    count = 0;
+    foreach (snoop_log[index]) begin
+      if (snoop_log[index].line == line && snoop_log[index].op == op && snoop_log[index].mask == mask
+          && snoop_log[index].at >= since) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int all_snoops_of(line_t line, longint since);
+    int count;
+    count = 0;
+    foreach (snoop_log[index]) begin
+      if (snoop_log[index].line == line && snoop_log[index].at >= since) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Read two lines of a fresh set by one partition, then the first again: it misses when the mask is one way
+  task automatic probe_mask(int part, int set, bit expect_one_way, string where);
+    line_t first;
+    line_t second;
+    bit missed;
+    first = probe_line(set);
+    second = probe_line(set);
+    read_line(0, first, part, 0, missed);
+    read_line(1, second, part, 0, missed);
+    read_line(2, first, part, 0, missed);
+    if (missed != expect_one_way) begin
+      fail($sformatf("%s: partition %0d %s its first line after a second one in set %0d, so its way mask is not the one programmed",
+                     where, part, missed ? "lost" : "kept", set));
+    end
+  endtask
+
+  // workload: read-hit latency and throughput, then mixed traffic for activity
+  task automatic test_workload();
+    bench_request request;
+    longint window_start;
+    longint beats_start;
+    longint window_cycles;
+    longint window_beats;
+    real gbps;
+    int latency;
+    no_backpressure();
+    latency_min = 10;
+    latency_max = 20;
+
+    // one line in every set
+    for (int set = 0; set < 256; set++) begin
+      request = new_request(set % 4, OP_RD_SHARED, beat_address(line_at(1, set), 0), set % 4, 0, 0);
+      book(request);
+    end
+    quiesce();
+
+    // isolated hit
+    access(1, OP_RD_SHARED, beat_address(line_at(1, 77), 0), 1, 0, 0, request);
+    latency = int'(request.first_beat - request.accepted);
+    wait_cycles(20);
+    access(2, OP_RD_SHARED, beat_address(line_at(1, 78), 1), 2, 0, 0, request);
+    if (int'(request.first_beat - request.accepted) > latency) begin
+      latency = int'(request.first_beat - request.accepted);
+    end
+    $display("FIGURE read_hit_latency_cycles %0d", latency);
+    if (latency > 7) begin
+      fail($sformatf("read hit latency is %0d cycles, the specification allows 7", latency));
+    end
+
+    // back-to-back hits to distinct sets
+    for (int index = 0; index < 900; index++) begin
+      int set;
+      set = (index * 5) % 256;
+      request = new_request(index % 4, OP_RD_SHARED, beat_address(line_at(1, set), 1'(index / 256)), index % 4, 0, 0);
+    end
+    while (response_beats < 100 + 512) begin
+      wait_cycles(1);
+    end
+    wait_cycles(50);
+    window_start = cycle;
+    beats_start = response_beats;
+    wait_cycles(1000);
+    window_cycles = cycle - window_start;
+    window_beats = response_beats - beats_start;
+    gbps = real'(window_beats) * 16.0 / (real'(window_cycles) * period_ns);
+    $display("read hits: %0d beats in %0d cycles", window_beats, window_cycles);
+    $display("FIGURE read_hit_gbps %0.3f", gbps);
+    quiesce();
+    if (window_beats < window_cycles) begin
+      fail($sformatf("read hits gave %0d beats in %0d cycles (%0.3f GB/s), the specification requires one a cycle", window_beats,
+                     window_cycles, gbps));
+    end
+
+    // mixed traffic over every operation, core and partition
+    traffic_defaults();
+    no_backpressure();
+    make_pool(16, 6, 3);
+    issue_percent = 30;
+    run_traffic(5000, 0);
+    final_check(1);
+    check_registers();
+  endtask
+
+  // random: mixed traffic over a crowded pool with the configuration moving
+  task automatic test_random();
+    traffic_defaults();
+    make_pool(10, 9, 11);
+    run_traffic(9000, 1);
+    final_check(1);
+    configure(REG_WAY_MASK, 32'hFFFF);
+    make_pool(40, 3, 101);
+    issue_percent = 35;
+    write_percent = 45;
+    run_traffic(5000, 1);
+    final_check(1);
+    check_registers();
+    check_status();
+  endtask
+
+  // partitions: each line belongs to one partition, and miss quotas hold under traffic
+  task automatic test_partitions();
+    bit [15:0] quota;
+    traffic_defaults();
+    part_from_line = 1;
+    latency_min = 40;
+    latency_max = 120;
+    make_pool(24, 5, 7);
+    foreach (pool[index]) begin
+      part_of_line[pool[index]] = 4'(partition_for(pool[index]));
+    end
+    quota_checks = 1;
+    for (int round = 0; round < 5; round++) begin
+      quota = random_fields(round == 0 ? 1 : 9);
+      configure(REG_MISS_QUOTA, {16'b0, quota});
+      for (int part = 0; part < 4; part++) begin
+        miss_limit[part] = miss_quota_of(quota, part) > miss_limit[part] ? miss_quota_of(quota, part) : miss_limit[part];
+      end
+      wait_cycles(300);
+      for (int part = 0; part < 4; part++) begin
+        while (open_misses[part] > miss_quota_of(quota, part)) begin
+          wait_cycles(1);
+          traffic_on = 1;
+        end
+        miss_limit[part] = miss_quota_of(quota, part);
+      end
+      configure(REG_WAY_MASK, {16'b0, random_fields(15)});
+      run_traffic(2500, 0);
+    end
+    quota_checks = 0;
+    final_check(1);
+    check_registers();
+    check_status();
+  endtask
+
+  // backpressure on every output channel, with long stalls of each
+  task automatic test_backpressure();
+    traffic_defaults();
+    rsp_stall_percent = 45;
+    snp_stall_percent = 50;
+    mem_rd_stall_percent = 40;
+    mem_wb_stall_percent = 50;
+    req_gap_percent = 30;
+    wbk_gap_percent = 30;
+    fill_gap_percent = 30;
+    issue_percent = 30;
+    make_pool(12, 6, 17);
+    run_traffic(4000, 0);
+
+    // rsp_ready low for 500 cycles under hits, writes and misses
+    traffic_on = 1;
+    latency_min = 5;
+    latency_max = 30;
+    rsp_hold_low = 1;
+    wait_cycles(500);
+    rsp_hold_low = 0;
+    wait_cycles(600);
+
+    // each other output channel held
+    snp_hold_low = 1;
+    wait_cycles(300);
+    snp_hold_low = 0;
+    wait_cycles(300);
+    mem_wb_hold_low = 1;
+    wait_cycles(500);
+    mem_wb_hold_low = 0;
+    wait_cycles(300);
+    mem_rd_hold_low = 1;
+    wait_cycles(300);
+    mem_rd_hold_low = 0;
+    wait_cycles(300);
+    rsp_hold_low = 1;
+    snp_hold_low = 1;
+    wait_cycles(200);
+    rsp_hold_low = 0;
+    snp_hold_low = 0;
+    run_traffic(2000, 0);
+    final_check(1);
+  endtask
+
+  // error injection, poison and the error logs
+  task automatic check_log(bit uncorrectable, int source, bit [7:0] syndrome, line_t line, string step);
+    bit [31:0] count;
+    bit [31:0] address;
+    bit [31:0] info;
+    wait_hclk(30);
+    ahb_read(uncorrectable ? REG_UE_COUNT : REG_CE_COUNT, count);
+    ahb_read(uncorrectable ? REG_UE_ADDR : REG_CE_ADDR, address);
+    ahb_read(uncorrectable ? REG_UE_INFO : REG_CE_INFO, info);
+    if (count[15:0] == 0) begin
+      fail($sformatf("%s: %s count is 0", step, uncorrectable ? "UE" : "CE"));
+    end
+    if (info[31] != 1'b1 || info[9:8] != 2'(source) || info[7:0] != syndrome) begin
+      fail($sformatf("%s: %s_INFO reads %h, expected valid, source %0d, syndrome %h", step, uncorrectable ? "UE" : "CE", info,
+                     source, syndrome));
+    end
+    if (address[31:1] != line) begin
+      fail($sformatf("%s: %s_ADDR reads %h, expected line %h", step, uncorrectable ? "UE" : "CE", address, address_of(line)));
+    end
+  endtask
+
+  task automatic clear_logs();
+    bit [31:0] value;
+    ahb_write(REG_CE_COUNT, 0);
+    ahb_write(REG_UE_COUNT, 0);
+    wait_hclk(40);
+    ahb_read(REG_CE_COUNT, value);
+    expect_true(value[15:0] == 0, "CE_COUNT does not clear on a write");
+    ahb_read(REG_UE_COUNT, value);
+    expect_true(value[15:0] == 0, "UE_COUNT does not clear on a write");
+  endtask
+
+  // Partition 3 owns way 0 alone, so its next miss in a set evicts what it put there
+  task automatic evict_way0(int set);
+    bit missed;
+    read_line(3, probe_line(set), 3, 0, missed);
+  endtask
+
+  task automatic test_errors();
+    bench_request request;
+    line_t line_a;
+    line_t line_b;
+    line_t line_d;
+    line_t line_e;
+    bit missed;
+    bit [31:0] value;
+    traffic_defaults();
+    no_backpressure();
+    configure(REG_WAY_MASK, 32'h1FFF);
+    clear_logs();
+
+    // corrected data error from a fill with one flipped check bit
+    line_a = line_at(300, 20);
+    configure(REG_ERR_INJECT, 32'h0001_0001);
+    ahb_check(REG_ERR_INJECT);
+    read_line(0, line_a, 3, 0, missed);
+    read_line(1, line_a, 3, 0, missed);
+    expect_true(!missed, "a line read twice missed twice");
+    check_log(0, SOURCE_DATA, 8'h01, line_a, "corrected data error");
+
+    // uncorrectable data from a fill with two flipped check bits
+    line_b = line_at(301, 21);
+    configure(REG_ERR_INJECT, 32'h0001_0003);
+    model.set_beat_errors(line_b, 0, 0, 1);
+    model.set_beat_errors(line_b, 1, 0, 1);
+    read_line(0, line_b, 3, 0, missed);
+    model.set_beat_errors(line_b, 0, 1, 0);
+    model.set_beat_errors(line_b, 1, 1, 0);
+    read_line(1, line_b, 3, 0, missed);
+    check_log(1, SOURCE_DATA, 8'h03, line_b, "uncorrectable data error");
+
+    // a partial write into the bad word is poisoned and acknowledged with rsp_err
+    access(2, OP_WRITE, beat_address(line_b, 0), 3, random128(), 16'h0001, request);
+    expect_true(request.errors[0] == 1'b1, "a partial write into an uncorrectable word was acknowledged without rsp_err");
+    read_line(3, line_b, 3, 0, missed);
+
+    // a whole beat written over it is good again, beat 1 stays bad
+    access(2, OP_WRITE, beat_address(line_b, 0), 3, random128(), 16'hFFFF, request);
+    read_line(0, line_b, 3, 0, missed);
+
+    // eviction carries poison to memory, a later fill brings it back
+    evict_way0(21);
+    quiesce();
+    expect_true(wb_count(line_b) == 1, "the dirty line with a bad beat was not written back on eviction");
+    expect_true(wb_errors_of[line_b] == 2'b10, $sformatf("eviction of a line with bad beat 1 gave mem_wb_err %b",
+                                                          wb_errors_of[line_b]));
+    clear_logs();
+    read_line(1, line_b, 3, 0, missed);
+    expect_true(missed, "an evicted line hit");
+    check_log(1, SOURCE_FILL, POISON_SYNDROME, line_b, "poisoned fill from memory");
+
+    // fills with mem_fill_err on lines of many data values, read, read again and evicted
+    for (int index = 0; index < 12; index++) begin
+      line_t line;
+      bit [1:0] marks;
+      line = line_at(400 + index, 40 + index);
+      marks = 2'(1 + below(3));
+      fill_error_next[line] = marks;
+      read_line(index % 4, line, 3, 0, missed);
+      read_line((index + 1) % 4, line, 3, 0, missed);
+      if (index % 2 == 0) begin
+        write_bytes((index + 2) % 4, line, 1'(below(2)), 3, random128(), 16'(random64()) | 16'h0100);
+      end
+      evict_way0(40 + index);
+      quiesce();
+      if (wb_count(line) == 1 && wb_errors_of[line] != marks) begin
+        fail($sformatf("line %h filled with mem_fill_err %b was written back with mem_wb_err %b", address_of(line), marks,
+                       wb_errors_of[line]));
+      end
+    end
+    check_log(1, SOURCE_FILL, POISON_SYNDROME, line_at(411, 51), "fill with mem_fill_err");
+
+    // double error injected by a merge write-back
+    line_e = line_at(310, 60);
+    read_line(0, line_e, 3, 0, missed);
+    clear_logs();
+    configure(REG_ERR_INJECT, 32'h0001_0005);
+    access(1, OP_WRITE, beat_address(line_e, 1), 3, random128(), 16'h0F00, request);
+    model.set_beat_errors(line_e, 1, 1, 0);
+    read_line(2, line_e, 3, 0, missed);
+    check_log(1, SOURCE_DATA, 8'h05, line_e, "merge with injected double error");
+
+    // corrected tag error, logged on each lookup
+    line_d = line_at(320, 70);
+    clear_logs();
+    configure(REG_ERR_INJECT, 32'h0002_0100);
+    read_line(0, line_d, 3, 0, missed);
+    read_line(1, line_d, 3, 0, missed);
+    expect_true(!missed, "a line with a corrected tag error missed");
+    check_log(0, SOURCE_TAG, 8'h01, line_d, "corrected tag error");
+    ahb_check(REG_ERR_INJECT);
+
+    // the interrupt follows the logs
+    configure(REG_IRQ_ENABLE, 32'h3);
+    wait_hclk(10);
+    expect_true(ahb_irq === 1'b1, "ahb_irq is low with a corrected error logged and enabled");
+    ahb_read(REG_IRQ_STATUS, value);
+    expect_true(value[0] == 1'b1, "IRQ_STATUS corrected bit is 0 with CE_COUNT not 0");
+
+    // hresetn keeps the logs, which live in the core domain
+    pulse_fabric_reset(4);
+    wait_ready();
+    ahb_read(REG_CE_COUNT, value);
+    expect_true(value[15:0] != 0, "hresetn cleared CE_COUNT");
+    ahb_check(REG_IRQ_ENABLE);
+    expect_true(ahb_irq === 1'b0, "ahb_irq is high with IRQ_ENABLE at its reset value");
+    configure(REG_IRQ_ENABLE, 32'h1);
+    wait_hclk(10);
+    expect_true(ahb_irq === 1'b1, "ahb_irq is low after the enable was set again");
+    clear_logs();
+    wait_hclk(10);
+    expect_true(ahb_irq === 1'b0, "ahb_irq stays high after the logs were cleared");
+
+    // rst_n clears the logs
+    configure(REG_WAY_MASK, 32'h1FFF);
+    configure(REG_ERR_INJECT, 32'h0001_0002);
+    line_d = line_at(330, 80);
+    read_line(0, line_d, 3, 0, missed);
+    read_line(1, line_d, 3, 0, missed);
+    check_log(0, SOURCE_DATA, 8'h02, line_d, "corrected error before rst_n");
+    pulse_core_reset(4);
+    wait_ready();
+    ahb_read(REG_CE_COUNT, value);
+    expect_true(value[15:0] == 0, "rst_n left CE_COUNT set");
+    ahb_read(REG_CE_INFO, value);
+    expect_true(value[31] == 1'b0, "rst_n left CE_INFO valid");
+    read_line(2, line_d, 3, 0, missed);
+    expect_true(missed, "a line survived rst_n");
+    final_check(1);
+    check_registers();
+  endtask
+
+  // rst_n alone in mid-traffic, with a request waiting from the first cycle after it
+  task automatic test_reset_core();
+    bit [31:0] value;
+    traffic_defaults();
+    make_pool(12, 6, 9);
+    for (int round = 0; round < 3; round++) begin
+      bench_request first;
+      int set;
+      configure(REG_WAY_MASK, round == 1 ? 32'hFFFF : 32'h1FFF);
+      traffic_on = 1;
+      wait_cycles(800 + below(800));
+
+      // reset while an AHB read is under way
+      fork
+        pulse_core_reset(4);
+        begin
+          wait_hclk(1);
+          ahb_check(REG_WAY_MASK);
+        end
+      join
+      set = 200 + round;
+      first = schedule(2, OP_RD_SHARED, beat_address(probe_line(set), 0), 3, 0, 0, cycle);
+      traffic_on = 0;
+      wait_request(first);
+      expect_true(first.done, "the request waiting across rst_n was lost");
+      quiesce();
+      probe_mask(3, set + 10, round != 1, "first requests after rst_n");
+      ahb_read(REG_STATUS, value);
+      expect_true(value[4] == 1'b1, "STATUS ready is 0 after the first requests");
+      run_traffic(1500, 0);
+      final_check(0);
+    end
+    final_check(1);
+    check_registers();
+  endtask
+
+  // hresetn alone in mid-traffic, with an AHB read in the first cycle after it
+  task automatic test_reset_fabric();
+    bit [31:0] value;
+    traffic_defaults();
+    make_pool(12, 6, 13);
+    for (int round = 0; round < 3; round++) begin
+      configure(REG_WAY_MASK, 32'h1FFF);
+      configure(REG_MISS_QUOTA, 32'h2222);
+      probe_mask(3, 150 + round, 1, "before hresetn");
+      traffic_on = 1;
+      wait_cycles(600 + below(600));
+      @(negedge hclk);
+      #(real'(below(900)) / 100.0);
+      hresetn = 0;
+      model.registers.defaults();
+      repeat (4) @(negedge hclk);
+      hresetn = 1;
+      ahb_transfer_now(0, REG_WAY_MASK, 0, value);
+      expect_true(value == 32'hFFFF, $sformatf("WAY_MASK reads %h in the first cycle after hresetn", value));
+      ahb_check(REG_MISS_QUOTA);
+      wait_cycles(1000 + below(500));
+      traffic_on = 0;
+      quiesce();
+      wait_ready();
+      probe_mask(3, 170 + round, 0, "after hresetn");
+      final_check(0);
+    end
+    final_check(1);
+    check_registers();
+  endtask
+
+  // Minimum resets, alone and together, in each cycle of a configuration transfer
+  task automatic test_reset_minimum();
+    int iteration;
+    traffic_defaults();
+    make_pool(8, 5, 5);
+    iteration = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 24; offset++) begin
+        bit [31:0] written;
+        bit [31:0] expected;
+        bench_request first;
+        int set;
+        set = 128 + (iteration % 100);
+        iteration++;
+        written = (iteration % 2 == 0) ? 32'h1FFF : 32'h3FFF;
+        if (kind == 0) begin
+          written = (iteration % 2 == 0) ? 32'h1FFF : 32'hFFFF;
+        end
+
+        // a random start state, then a configuration transfer cut by the resets
+        traffic_on = 1;
+        wait_cycles(60 + below(120));
+        ahb_write(REG_WAY_MASK, written);
+        @(posedge clk);
+        repeat (offset) @(posedge clk);
+        #(period_ns * (0.1 + 0.3 * real'(below(100)) / 100.0));
+        case (kind)
+          0: begin
+            rst_n = 0;
+            #(period_ns * 4);
+            rst_n = 1;
+          end
+          1: begin
+            hresetn = 0;
+            model.registers.defaults();
+            #(20.0 * 4);
+            hresetn = 1;
+          end
+          default: begin
+            rst_n = 0;
+            hresetn = 0;
+            model.registers.defaults();
+            #(period_ns * 4);
+            rst_n = 1;
+            #(80.0 - period_ns * 4);
+            hresetn = 1;
+          end
+        endcase
+        last_progress = cycle;
+        traffic_on = 0;
+        if (kind != 1) begin
+          first = schedule(1, OP_RD_SHARED, beat_address(probe_line(set), 0), 2, 0, 0, cycle);
+          wait_request(first);
+          expect_true(first.done, "the request waiting across the reset was lost");
+        end
+        quiesce();
+        wait_ready();
+        expected = model.registers.way_mask;
+        ahb_check(REG_WAY_MASK);
+        probe_mask(3, set, expected[15:12] == 4'h1, $sformatf("reset kind %0d at clk cycle %0d of a transfer", kind, offset));
+      end
+    end
+    final_check(1);
+    check_registers();
+    check_status();
+  endtask
+
+  // Design-review cases of the pipeline: R1, R3, R4, R6 and the second review's merge and compare cases
+  task automatic test_review_pipeline();
+    bench_request request;
+    bench_request list[$];
+    bit missed;
+    longint start;
+    line_t line_x;
+    line_t line_y;
+    traffic_defaults();
+    no_backpressure();
+    latency_min = 30;
+    latency_max = 30;
+
+    // R1: same line and same set at spacings 1, 2 and 3
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      line_t same;
+      line_t other;
+      same = line_at(500 + spacing, 90 + spacing);
+      other = line_at(510 + spacing, 90 + spacing);
+      start = cycle + 4;
+      list.delete();
+      list.push_back(schedule(0, OP_RD_SHARED, beat_address(same, 0), 0, 0, 0, start));
+      list.push_back(schedule(1, OP_RD_UNIQUE, beat_address(same, 1), 1, 0, 0, start + spacing));
+      list.push_back(schedule(2, OP_WRITE, beat_address(same, 0), 2, random128(), 16'h00F0, start + 2 * spacing));
+      list.push_back(schedule(3, OP_RD_SHARED, beat_address(same, 0), 3, 0, 0, start + 3 * spacing));
+      foreach (list[index]) wait_request(list[index]);
+      quiesce();
+      expect_true(read_count(same) == 1, $sformatf("R1 spacing %0d: %0d mem_rd for one line", spacing, read_count(same)));
+
+      // unique hit, another line of the set, then a read of the unique line
+      read_line(0, other, 0, 1, missed);
+      start = cycle + 4;
+      list.delete();
+      list.push_back(schedule(1, OP_RD_UNIQUE, beat_address(same, 0), 1, 0, 0, start));
+      list.push_back(schedule(2, OP_RD_SHARED, beat_address(line_at(520 + spacing, 90 + spacing), 0), 2, 0, 0,
+                              start + spacing));
+      list.push_back(schedule(3, OP_RD_SHARED, beat_address(same, 1), 3, 0, 0, start + 2 * spacing));
+      list.push_back(schedule(2, OP_WRITE, beat_address(other, 1), 2, random128(), 16'hFFFF, start + 2 * spacing + 1));
+      foreach (list[index]) wait_request(list[index]);
+      quiesce();
+      expect_true(read_count(same) == 1, $sformatf("R1 spacing %0d: line read from memory again", spacing));
+      expect_true(snoops_of(same, SNOOP_RECALL, 4'b0010, start) == 1,
+                  $sformatf("R1 spacing %0d: no RECALL to core 1 for the read of its unique line", spacing));
+    end
+
+    // R3: two misses to one set before the first fill, then a WRITE from a third core
+    line_x = line_at(530, 100);
+    line_y = line_at(531, 100);
+    latency_min = 80;
+    latency_max = 80;
+    start = cycle + 4;
+    list.delete();
+    list.push_back(schedule(0, OP_RD_SHARED, beat_address(line_x, 0), 0, 0, 0, start));
+    list.push_back(schedule(1, OP_RD_SHARED, beat_address(line_y, 0), 0, 0, 0, start + 1));
+    foreach (list[index]) wait_request(list[index]);
+    start = cycle;
+    write_bytes(2, line_x, 1, 2, random128(), 16'h0FF0);
+    expect_true(snoops_of(line_x, SNOOP_INVALIDATE, 4'b0001, start) == 1, "R3: the WRITE did not INVALIDATE core 0");
+    read_line(3, line_x, 1, 0, missed);
+    expect_true(!missed, "R3: the written line missed");
+    read_line(3, line_y, 1, 0, missed);
+    expect_true(!missed, "R3: the second line of the set was lost");
+
+    // R4: byte writes back to back to one beat, from one core and from two, then reads
+    latency_min = 30;
+    latency_max = 30;
+    for (int variant = 0; variant < 2; variant++) begin
+      line_t line;
+      line = line_at(540 + variant, 110 + variant);
+      if (variant == 0) begin
+        read_line(0, line, 0, 0, missed);
+      end
+      start = cycle + 4;
+      list.delete();
+      for (int index = 0; index < 6; index++) begin
+        int core;
+        core = (variant == 0 && index < 3) ? 1 : index % 4;
+        list.push_back(schedule(core, OP_WRITE, beat_address(line, 0), 0, random128(), 16'(1) << (index * 2), start + index));
+      end
+      list.push_back(schedule(3, OP_RD_SHARED, beat_address(line, 0), 0, 0, 0, start + 6));
+      list.push_back(schedule(2, OP_RD_SHARED, beat_address(line, 0), 0, 0, 0, start + 8));
+      foreach (list[index]) wait_request(list[index]);
+      quiesce();
+      read_line(1, line, 0, 0, missed);
+    end
+
+    // R6: five requests on one open miss
+    line_x = line_at(550, 120);
+    latency_min = 150;
+    latency_max = 150;
+    start = cycle + 4;
+    list.delete();
+    list.push_back(schedule(0, OP_RD_SHARED, beat_address(line_x, 0), 0, 0, 0, start));
+    list.push_back(schedule(1, OP_RD_SHARED, beat_address(line_x, 1), 0, 0, 0, start + 1));
+    list.push_back(schedule(2, OP_RD_SHARED, beat_address(line_x, 0), 0, 0, 0, start + 2));
+    list.push_back(schedule(3, OP_RD_SHARED, beat_address(line_x, 1), 0, 0, 0, start + 3));
+    list.push_back(schedule(0, OP_WRITE, beat_address(line_x, 1), 0, random128(), 16'h8001, start + 4));
+    foreach (list[index]) wait_request(list[index]);
+    quiesce();
+    expect_true(read_count(line_x) == 1, "R6: five requests on one miss read memory more than once");
+
+    // R6: four cores on one missing line while another partition keeps hitting
+    for (int set = 0; set < 8; set++) begin
+      read_line(set % 4, line_at(560, 130 + set), 1, 0, missed);
+    end
+    line_x = line_at(570, 140);
+    latency_min = 400;
+    latency_max = 400;
+    start = cycle + 4;
+    list.delete();
+    for (int core = 0; core < 4; core++) begin
+      list.push_back(schedule(core, core == 3 ? OP_RD_UNIQUE : OP_RD_SHARED, beat_address(line_x, 0), 0, 0, 0, start + core));
+    end
+    wait_cycles(20);
+    for (int round = 0; round < 24; round++) begin
+      read_line(round % 4, line_at(560, 130 + round % 8), 1, 0, missed);
+      expect_true(!missed, "R6: a hit of another partition missed");
+    end
+    expect_true(cycle < start + 380, "R6: hits of another partition stalled behind a waiting miss");
+    foreach (list[index]) wait_request(list[index]);
+    quiesce();
+
+    // R6: quotas at 1 under traffic
+    latency_min = 10;
+    latency_max = 80;
+    configure(REG_MISS_QUOTA, 32'h1111);
+    configure(REG_WB_QUOTA, 32'h1111);
+    make_pool(8, 8, 150);
+    issue_percent = 35;
+    run_traffic(3000, 0);
+    final_check(1);
+    configure(REG_MISS_QUOTA, 32'h8888);
+    configure(REG_WB_QUOTA, 32'h4444);
+
+    // second review 1: a line with a merge in flight is no victim
+    configure(REG_WAY_MASK, 32'hFFF1);
+    latency_min = 30;
+    latency_max = 30;
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      line_x = line_at(580 + spacing, 160 + spacing);
+      line_y = line_at(590 + spacing, 160 + spacing);
+      read_line(0, line_x, 0, 0, missed);
+      write_bytes(1, line_x, 0, 0, random128(), 16'hFFFF);
+      start = cycle + 4;
+      list.delete();
+      list.push_back(schedule(2, OP_WRITE, beat_address(line_x, 1), 0, random128(), 16'h0180, start));
+      list.push_back(schedule(3, OP_RD_SHARED, beat_address(line_y, 0), 0, 0, 0, start + spacing));
+      foreach (list[index]) wait_request(list[index]);
+      quiesce();
+      read_line(0, line_x, 1, 0, missed);
+      expect_true(missed, "second review 1: the line in the partition's only way was not evicted");
+    end
+
+    // second review 3: a read of a dirty victim issued right behind the miss that evicts it
+    for (int spacing = 1; spacing <= 3; spacing++) begin
+      line_x = line_at(600 + spacing, 170 + spacing);
+      line_y = line_at(610 + spacing, 170 + spacing);
+      read_line(0, line_x, 0, 0, missed);
+      write_bytes(1, line_x, 1, 0, random128(), 16'h00FF);
+      start = cycle + 4;
+      list.delete();
+      mem_wb_hold_low = 1;
+      list.push_back(schedule(2, OP_RD_SHARED, beat_address(line_y, 0), 0, 0, 0, start));
+      list.push_back(schedule(3, OP_RD_SHARED, beat_address(line_x, 1), 1, 0, 0, start + spacing));
+      wait_cycles(200);
+      mem_wb_hold_low = 0;
+      foreach (list[index]) wait_request(list[index]);
+      quiesce();
+    end
+
+    // second review 3: a request whose miss is filled while it crosses P1 to P3
+    latency_min = 40;
+    latency_max = 40;
+    request_age_limit = 3000;
+    for (int offset = -6; offset <= 6; offset++) begin
+      line_x = line_at(620 + offset + 6, 180 + offset + 6);
+      start = cycle + 4;
+      list.delete();
+      list.push_back(schedule(0, OP_RD_SHARED, beat_address(line_x, 0), 2, 0, 0, start));
+      list.push_back(schedule(1, OP_RD_SHARED, beat_address(line_x, 1), 2, 0, 0, start + 40 + offset));
+      foreach (list[index]) wait_request(list[index]);
+      quiesce();
+    end
+    request_age_limit = 20000;
+    configure(REG_WAY_MASK, 32'hFFFF);
+    final_check(1);
+  endtask
+
+  // Design-review cases of coherence: snoop order and completion, clean writebacks, R8 and R9
+  task automatic test_review_coherence();
+    bench_request request;
+    bench_request list[$];
+    bit missed;
+    longint start;
+    line_t line_x;
+    line_t line_v;
+    bit [31:0] value;
+    traffic_defaults();
+    no_backpressure();
+    latency_min = 20;
+    latency_max = 20;
+
+    // second review 2: a hit waiting in the response queue, then another core's RD_UNIQUE
+    for (int variant = 0; variant < 4; variant++) begin
+      line_x = line_at(700 + variant, 190 + variant);
+      read_line(0, line_x, 0, variant[0], missed);
+      if (variant[0]) begin
+        release_unique(line_x);
+        quiesce();
+      end
+      rsp_hold_low = 1;
+      start = cycle + 4;
+      list.delete();
+      list.push_back(schedule(1, variant[0] ? OP_RD_UNIQUE : OP_RD_SHARED, beat_address(line_x, 0), 0, 0, 0, start));
+      list.push_back(schedule(2, variant[1] ? OP_WRITE : OP_RD_UNIQUE, beat_address(line_x, 1), 0, random128(), 16'h0FF0,
+                              start + 1 + variant));
+      list.push_back(schedule(3, OP_RD_SHARED, beat_address(line_x, 0), 0, 0, 0, start + 3 + variant));
+      wait_cycles(60);
+      snp_hold_low = variant[1];
+      rsp_hold_low = 0;
+      wait_cycles(40);
+      snp_hold_low = 0;
+      foreach (list[index]) wait_request(list[index]);
+      quiesce();
+    end
+
+    // INVALIDATE completion: snp held, the RD_UNIQUE answer must wait for it
+    line_x = line_at(710, 200);
+    read_line(0, line_x, 0, 0, missed);
+    read_line(1, line_x, 0, 0, missed);
+    snp_hold_low = 1;
+    request = schedule(2, OP_RD_UNIQUE, beat_address(line_x, 0), 0, 0, 0, cycle + 2);
+    wait_cycles(150);
+    expect_true(!request.done, "RD_UNIQUE was answered while its INVALIDATE could not be delivered");
+    snp_hold_low = 0;
+    wait_request(request);
+    quiesce();
+
+    // second review 4: a clean writeback keeps the line dirty
+    configure(REG_WAY_MASK, 32'h1FFF);
+    line_x = line_at(720, 210);
+    read_line(0, line_x, 3, 0, missed);
+    write_bytes(1, line_x, 0, 3, random128(), 16'hFFFF);
+    read_line(2, line_x, 3, 1, missed);
+    release_unique(line_x);
+    quiesce();
+    evict_way0(210);
+    quiesce();
+    expect_true(wb_count(line_x) == 1, "second review 4: a dirty line given back clean was not written to memory on eviction");
+    read_line(3, line_x, 3, 0, missed);
+    expect_true(missed, "second review 4: the evicted line hit");
+
+    // a recalled unique line with local stores reaches memory
+    line_v = line_at(730, 211);
+    read_line(1, line_v, 3, 1, missed);
+    model.local_store(line_v, 1, 5, 8'h5A, cycle);
+    model.local_store(line_v, 1, 30, 8'hA5, cycle);
+    evict_way0(211);
+    quiesce();
+    read_line(0, line_v, 3, 0, missed);
+    expect_true(missed, "the recalled line stayed in the partition's only way");
+
+    // WRITEBACK of a line that is no longer present goes to memory
+    line_v = line_at(731, 212);
+    read_line(2, line_v, 3, 1, missed);
+    start = cycle;
+    evict_way0(212);
+    quiesce();
+    expect_true(snoops_of(line_v, SNOOP_RECALL, 4'b0100, start) == 1, "eviction of a unique line sent no RECALL");
+    expect_true(wb_count(line_v) == 1, "the recalled line did not reach memory");
+
+    // eviction of a shared line invalidates its holders
+    line_v = line_at(732, 213);
+    read_line(0, line_v, 3, 0, missed);
+    read_line(2, line_v, 3, 0, missed);
+    start = cycle;
+    evict_way0(213);
+    quiesce();
+    expect_true(snoops_of(line_v, SNOOP_INVALIDATE, 4'b0101, start) == 1, "eviction of a shared line did not INVALIDATE both holders");
+
+    // coherence table in order: upgrade, write, read of a unique line by its holder after its writeback
+    line_v = line_at(733, 214);
+    configure(REG_WAY_MASK, 32'hFFFF);
+    read_line(0, line_v, 0, 0, missed);
+    read_line(1, line_v, 0, 0, missed);
+    start = cycle;
+    read_line(0, line_v, 0, 1, missed);
+    expect_true(snoops_of(line_v, SNOOP_INVALIDATE, 4'b0010, start) == 1, "upgrade did not INVALIDATE the other holder alone");
+    release_unique(line_v);
+    read_line(0, line_v, 0, 0, missed);
+    expect_true(!missed, "a line given back missed");
+    start = cycle;
+    write_bytes(3, line_v, 1, 0, random128(), 16'h3C3C);
+    expect_true(snoops_of(line_v, SNOOP_INVALIDATE, 4'b0001, start) == 1, "WRITE did not INVALIDATE the holder");
+    access(1, OP_RESERVED, beat_address(line_v, 0), 0, 0, 0, request);
+    read_line(2, line_v, 0, 0, missed);
+
+    // R9 in the base: a partition over its occupancy quota whose mask moves keeps working
+    configure(REG_OCC_QUOTA01, 32'h0400_0002);
+    for (int index = 0; index < 6; index++) begin
+      read_line(index % 4, line_at(740 + index, 220 + index), 0, 0, missed);
+    end
+    wait_hclk(40);
+    ahb_read(REG_STATUS, value);
+    expect_true(value[0] == 1'b1, "STATUS over_quota of partition 0 is 0 above its quota");
+    configure(REG_WAY_MASK, 32'hFFF8);
+    make_pool(6, 4, 220);
+    run_traffic(2000, 0);
+    final_check(1);
+    configure(REG_WAY_MASK, 32'hFFFF);
+    configure(REG_OCC_QUOTA01, 32'h0400_0400);
+    check_registers();
+  endtask
+
+  // quotas and masks, one at a time
+  task automatic test_quotas();
+    bench_request list[$];
+    bit missed;
+    bit [31:0] value;
+    int peak;
+    line_t lines[$];
+    traffic_defaults();
+    no_backpressure();
+    latency_min = 20;
+    latency_max = 20;
+
+    // fields with a zero are refused whole
+    configure(REG_WAY_MASK, 32'h0000_8421);
+    ahb_check(REG_WAY_MASK);
+    ahb_write(REG_WAY_MASK, 32'h0000_0FFF);
+    ahb_check(REG_WAY_MASK);
+    ahb_write(REG_MISS_QUOTA, 32'h0000_8088);
+    ahb_check(REG_MISS_QUOTA);
+    ahb_write(REG_WB_QUOTA, 32'h0000_4440);
+    ahb_check(REG_WB_QUOTA);
+    ahb_write(REG_QUOTA_REFUSED, 32'hFFFF_FFFF);
+    ahb_check(REG_QUOTA_REFUSED);
+    ahb_write(12'h07C, 32'h1234_5678);
+    ahb_check(12'h07C);
+
+    // occupancy from a clean start, counted per partition
+    wait_hclk(40);
+    ahb_read(REG_OCC_COUNT01, value);
+    expect_true(value == 0, $sformatf("OCC_COUNT01 reads %h after reset", value));
+    configure(REG_WAY_MASK, 32'hFFFF);
+    for (int index = 0; index < 10; index++) begin
+      read_line(index % 4, line_at(800, 10 + index), 0, 0, missed);
+    end
+    for (int index = 0; index < 5; index++) begin
+      read_line(index % 4, line_at(801, 10 + index), 1, 0, missed);
+    end
+    for (int index = 0; index < 3; index++) begin
+      write_bytes(index % 4, line_at(802, 30 + index), 0, 2, random128(), 16'h00F0);
+    end
+    read_line(0, line_at(800, 10), 3, 0, missed);
+    wait_hclk(40);
+    ahb_read(REG_OCC_COUNT01, value);
+    expect_true(value == 32'h0005_000A, $sformatf("OCC_COUNT01 reads %h, expected 0005000a", value));
+    ahb_read(REG_OCC_COUNT23, value);
+    expect_true(value == 32'h0000_0003, $sformatf("OCC_COUNT23 reads %h, expected 00000003 (write misses allocate)", value));
+    configure(REG_OCC_QUOTA01, 32'h0006_000A);
+    configure(REG_OCC_QUOTA23, 32'h0000_0004);
+    ahb_read(REG_STATUS, value);
+    expect_true(value[3:0] == 4'b1001, $sformatf("STATUS over_quota reads %b, expected 1001", value[3:0]));
+    configure(REG_IRQ_ENABLE, 32'h4);
+    wait_hclk(6);
+    expect_true(ahb_irq === 1'b1, "ahb_irq low with an enabled partition over quota");
+    configure(REG_OCC_QUOTA23, 32'h0001_0004);
+    configure(REG_OCC_QUOTA01, 32'h0400_0400);
+    wait_hclk(6);
+    expect_true(ahb_irq === 1'b0, "ahb_irq high with no partition over quota");
+    configure(REG_IRQ_ENABLE, 32'h0);
+    check_status();
+
+    // way masks keep partitions apart
+    configure(REG_WAY_MASK, 32'hFF1E);
+    for (int index = 0; index < 3; index++) begin
+      lines.push_back(line_at(810 + index, 60));
+      read_line(index, lines[index], 0, 0, missed);
+    end
+    for (int index = 0; index < 6; index++) begin
+      read_line(3, line_at(820 + index, 60), 1, 0, missed);
+    end
+    for (int index = 0; index < 3; index++) begin
+      read_line((index + 1) % 4, lines[index], 0, 0, missed);
+      expect_true(!missed, "a line of partition 0 was evicted by partition 1 outside its mask");
+    end
+    read_line(1, line_at(820, 60), 1, 0, missed);
+    expect_true(missed, "partition 1 kept more lines in a set than its mask allows");
+
+    // miss quota of one
+    configure(REG_WAY_MASK, 32'hFFFF);
+    configure(REG_MISS_QUOTA, 32'h8188);
+    latency_min = 200;
+    latency_max = 200;
+    quota_checks = 1;
+    for (int part = 0; part < 4; part++) begin
+      miss_limit[part] = MSHRS;
+    end
+    miss_limit[2] = 1;
+    list.delete();
+    for (int index = 0; index < 6; index++) begin
+      line_t line;
+      line = line_at(830, 70 + index);
+      part_of_line[line] = 2;
+      list.push_back(new_request(index % 4, OP_RD_SHARED, beat_address(line, 0), 2, 0, 0));
+      book(list[index]);
+    end
+    foreach (list[index]) wait_request(list[index]);
+    quiesce();
+
+    // nine and above act as eight
+    configure(REG_MISS_QUOTA, 32'h8C88);
+    miss_limit[2] = 8;
+    list.delete();
+    peak = 0;
+    for (int index = 0; index < 8; index++) begin
+      line_t line;
+      line = line_at(831, 80 + index);
+      part_of_line[line] = 2;
+      list.push_back(new_request(index % 4, OP_RD_SHARED, beat_address(line, 0), 2, 0, 0));
+      book(list[index]);
+    end
+    while (!list[7].done) begin
+      wait_cycles(1);
+      if (open_misses[2] > peak) begin
+        peak = open_misses[2];
+      end
+    end
+    quiesce();
+    expect_true(peak == 8, $sformatf("partition 2 with a miss quota of 12 held at most %0d misses, not 8", peak));
+    quota_checks = 0;
+
+    // writeback quota of one with mem_wb stalled
+    latency_min = 20;
+    latency_max = 20;
+    configure(REG_WAY_MASK, 32'h1FFF);
+    configure(REG_WB_QUOTA, 32'h1444);
+    for (int index = 0; index < 3; index++) begin
+      read_line(index, line_at(840, 90 + index), 3, 0, missed);
+      write_bytes(index, line_at(840, 90 + index), 0, 3, random128(), 16'hFFFF);
+    end
+    mem_wb_hold_low = 1;
+    list.delete();
+    for (int index = 0; index < 3; index++) begin
+      list.push_back(new_request(index, OP_RD_SHARED, beat_address(line_at(841, 90 + index), 0), 3, 0, 0));
+      book(list[index]);
+    end
+    wait_cycles(300);
+    value = read_count(line_at(841, 90)) + read_count(line_at(841, 91)) + read_count(line_at(841, 92));
+    expect_true(value == 1, $sformatf("partition 3 with a writeback quota of 1 started %0d misses with dirty victims while mem_wb was stalled",
+                                      value));
+    mem_wb_hold_low = 0;
+    foreach (list[index]) wait_request(list[index]);
+    quiesce();
+    configure(REG_WB_QUOTA, 32'h4444);
+    configure(REG_WAY_MASK, 32'hFFFF);
+    final_check(1);
+    check_registers();
+  endtask
