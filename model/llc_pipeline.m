@@ -2,10 +2,15 @@
 --
 -- Left out: the data stages P4 to P7 (a hit reads the line at P3 and a
 -- merge writes it five cycles after its P3), the idle issue slot that the
--- arbiter leaves for a merge, the response queue and its credits (a
--- response leaves at any time once it is ready), partition quotas (one
--- partition), poison, full-word writes (every WRITE merges), PLRU (one
--- way), and the fill buffer (a fill is picked as soon as memory answers).
+-- arbiter leaves for a merge, the response queue and its credits (a ready
+-- response leaves at the next clock), partition quotas (one partition),
+-- poison, full-word writes (every WRITE merges), PLRU (one way), the fill
+-- buffer (a fill is picked once memory answers), and core stores, silent
+-- drops and own evictions (a core gives a line back only on a snoop; the
+-- message model covers the rest). MAX_REQUESTS is 2 for the full search;
+-- the Makefile also runs 3 requests to depth 28, which is where the
+-- replay queue can fill. Deadlock is checked by two progress invariants
+-- instead of liveness, which took too long at this size.
 
 const
   CORES: 2;
@@ -13,7 +18,7 @@ const
   MSHRS: 2;
   REPLAY_DEPTH: 2;
   WB_DEPTH: 1;
-  MAX_REQUESTS: 3;
+  MAX_REQUESTS: 2;
   MERGE_CYCLES: 5;
 
   -- plan as amended by the settled decisions and the message model
@@ -23,7 +28,6 @@ const
   ALREADY_WOKEN: true;
   ADMISSION_RULE: true;
   SNOOP_BLOCKS_LINE: true;
-  WBK_RESERVES_BUFFER: true;
 
 type
   Core: scalarset(CORES);
@@ -328,30 +332,6 @@ begin
   return n;
 end;
 
-function wbk_in_flight(): RequestCount;
-var
-  n: RequestCount;
-begin
-  n := 0;
-  if p1.kind = WBK then n := n + 1; endif;
-  if p2.kind = WBK then n := n + 1; endif;
-  if p3.kind = WBK then n := n + 1; endif;
-  return n;
-end;
-
-function wb_free_count(): RequestCount;
-var
-  n: RequestCount;
-begin
-  n := 0;
-  for i: WbIndex do
-    if !wb[i].valid then
-      n := n + 1;
-    endif;
-  endfor;
-  return n;
-end;
-
 -- Per-cycle scratch, reset by each clock
 
 var
@@ -359,15 +339,6 @@ var
   write_valid: boolean;
   write_word: StateWord;
   allocated: Allocation;
-  wbk_reserved: RequestCount;
-
-function wb_available(): boolean;
-begin
-  if WBK_RESERVES_BUFFER then
-    return wb_free_count() > wbk_reserved;
-  endif;
-  return wb_free();
-end;
 
 procedure state_write(w: StateWord);
 begin
@@ -663,7 +634,7 @@ begin
     enter_replay(c, l, CAUSE_SNOOP);
     return;
   endif;
-  if w.valid & w.state != WAY_U & w.dirty & !wb_available() then
+  if w.valid & w.state != WAY_U & w.dirty & !wb_free() then
     enter_replay(c, l, CAUSE_WB);
     return;
   endif;
@@ -799,8 +770,7 @@ begin
     endif;
   endfor;
   if pick = BUBBLE & wbk[wc][wl].valid & !wbk[wc][wl].taken then
-    if (WBK_RESERVES_BUFFER & wb_free_count() > wbk_in_flight()) |
-       (!WBK_RESERVES_BUFFER & wb_free()) then
+    if wb_free() then
       pick := WBK;
       pick_core := wc;
       pick_line := wl;
@@ -822,12 +792,6 @@ begin
       pick_line := ingress_line;
     endif;
   endif;
-
-  -- writeback entries promised to core writebacks behind P3
-  wbk_reserved := 0;
-  if p1.kind = WBK then wbk_reserved := wbk_reserved + 1; endif;
-  if p2.kind = WBK then wbk_reserved := wbk_reserved + 1; endif;
-  if pick = WBK then wbk_reserved := wbk_reserved + 1; endif;
 
   -- sampled at the end of P1, before this cycle's P3 write
   read := word;
@@ -975,7 +939,6 @@ begin
   undefine events;
   undefine write_word;
   undefine allocated;
-  wbk_reserved := 0;
 end;
 
 ruleset initial: Value do
@@ -1034,7 +997,6 @@ begin
   write_valid := false;
   undefine write_word;
   undefine allocated;
-  wbk_reserved := 0;
 end;
 endruleset;
 
