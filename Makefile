@@ -4,6 +4,7 @@ include flow/settings/synth.mk
 include flow/settings/floorplan.mk
 include flow/settings/place.mk
 include flow/settings/scan.mk
+include flow/settings/repair.mk
 export
 
 BUILD = build/flow
@@ -45,11 +46,11 @@ scan: place
 	  TIMING_ODB=6_scan.odb TIMING_SDC=$(SHIFT_SDC) TIMING_REPORT=scan_shift $(OPENROAD) flow/timing.tcl'
 
 repair: scan
-	@$(STAGE) repair --after scan --inputs $(COMMON) flow/settings/place.mk flow/repair.tcl $(FUNC_SDC) \
+	@$(STAGE) repair --after scan --inputs $(COMMON) flow/settings/repair.mk flow/repair.tcl $(FUNC_SDC) \
 	  --outputs $(BUILD)/7_repair.odb -- $(OPENROAD) flow/repair.tcl
 
 detail: repair
-	@$(STAGE) detail --after repair --inputs $(COMMON) flow/settings/place.mk flow/detail.tcl flow/timing.tcl \
+	@$(STAGE) detail --after repair --inputs $(COMMON) flow/detail.tcl flow/timing.tcl \
 	  $(FUNC_SDC) $(SHIFT_SDC) --outputs $(BUILD)/8_detail.odb -- \
 	  sh -c '$(OPENROAD) flow/detail.tcl && \
 	  TIMING_ODB=8_detail.odb TIMING_SDC=$(FUNC_SDC) TIMING_REPORT=detail_func $(OPENROAD) flow/timing.tcl && \
@@ -77,3 +78,4 @@ clean-flow:
 # A command in the flow's environment, for work by hand
 run:
 	$(CMD)
+include flow/back.mk

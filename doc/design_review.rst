@@ -2,12 +2,13 @@
 Ucluelet-LLC design review
 ==========================
 
-The plan of Ucluelet-LLC was reviewed against the requirements before any design work, by working
-concrete cases through it and recomputing its budgets. A second review of the plan followed. Every
-finding below showed a failing case, and the plan was fixed for each. No requirement was eased. The
-fixes are part of the Ucluelet-LLC specification, and each finding is covered by the test or run
-named in the last column. A name of the form test=NAME is a run of the top-level testbench, and
-the message and pipeline models are the two Murphi models that ``make model`` runs.
+The specification of Ucluelet-LLC was reviewed against the requirements before any design work,
+by working concrete cases through it and recomputing its budgets. A second review of it followed.
+Every finding below showed a failing case, and the specification was fixed for each. No
+requirement was eased. The fixes are part of the Ucluelet-LLC specification, and each finding is
+covered by the test or run named in the last column. A name of the form test=NAME is a run of the
+top-level testbench, and the message and pipeline models are the two Murphi models that
+``make model`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -120,9 +121,12 @@ the message and pipeline models are the two Murphi models that ``make model`` ru
        INVALIDATE at once. The reader ignores it, then installs stale data as S. Nothing reports
        that an INVALIDATE has been done, so a writer may get U while old copies remain.
      - serious
-     - A snoop leaves only after every response charged by earlier operations. snp_ready means
-       every core in the mask has acted. A RD_UNIQUE response and a write acknowledgement that
-       sent an INVALIDATE are held until its transfer.
+     - A snoop leaves only after the response beats ahead of it when it was created, which
+       include every earlier response of its line, and a request to a line with a queued snoop
+       replays. snp_ready means every core in the mask has acted. A RD_UNIQUE response and a
+       write acknowledgement that sent an INVALIDATE are held until its transfer. The message model
+       refined the first form of this fix, which waited for every earlier charged beat and
+       deadlocked.
      - test=review_coherence, and the message model
    * - R14
      - A miss in cycle 0 evicts dirty line V at P3. A read of V in cycle 1 compared with the

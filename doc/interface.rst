@@ -137,7 +137,9 @@ mem_fill_last   in   1      1 on beat 1
 
 An ID is used by at most one read at a time. The block sends a new read with an ID only after
 both fill beats of the previous read with that ID have been transferred. Fills of different IDs
-may return in any order, and the memory controller answers every read with exactly one fill.
+may return in any order, and the memory controller answers every read with exactly one fill. A
+fill beat that breaks this rule (a beat 1 with no beat 0 before it, or a beat 0 while another fill
+is half received) is taken and dropped.
 
 Memory writebacks (mem_wb)
 --------------------------
@@ -153,7 +155,8 @@ mem_wb_err     out  1      the beat carries a poisoned word
 mem_wb_last    out  1      1 on beat 1
 =============  ===  =====  =============================================================================
 
-Lines leave in the order in which they entered the writeback buffer. The memory controller must
+Lines leave in the order in which they entered the writeback buffer, and back-to-back lines leave at
+one beat per cycle while mem_wb_ready is 1. The memory controller must
 answer a mem_rd issued after a line's beat 1 has been transferred on mem_wb with that written data.
 
 AHB-Lite
@@ -187,7 +190,7 @@ Responses by operation
 Request                           Beats  Fields
 ================================  =====  ==========================================================================
 RD_SHARED, RD_UNIQUE              2      beat 0 with rsp_last 0, then beat 1 with rsp_last 1, rsp_err per beat
-WRITE                             1      rsp_data 0, rsp_last 1, rsp_err when the merge met an uncorrectable word
+WRITE                             1      rsp_data 0, rsp_last 1, rsp_err when a partly written word was uncorrectable
 reserved operation (req_op = 3)   1      rsp_data 0, rsp_last 1, rsp_err 1, no change to any state
 ================================  =====  ==========================================================================
 
@@ -197,9 +200,11 @@ distinct. Beat 1 of a read is presented in the cycle after beat 0 is transferred
 comes between them.
 
 A RD_UNIQUE whose line was shared by other cores, and a WRITE to a line that cores held, send an
-INVALIDATE. Their response leaves only after that snoop's transfer on snp. A response on rsp never
-leaves before a snoop to the same core that was created before the response's request was issued.
-In other words, a snoop never overtakes a response of an earlier request.
+INVALIDATE. Their response leaves only after that snoop's transfer on snp. A snoop leaves on snp
+only after every response beat that was in the response queue or in the data stages when the
+snoop was created. A response of an earlier request to the snoop's line is always among them, so a
+snoop never overtakes a response of its line. Snoops leave in the order in which they were
+created.
 
 
 Latency and throughput
@@ -240,7 +245,8 @@ uncorrectable data word in a read beat             rsp_err on that beat, UE_COUN
 poisoned data word in a read beat                  as an uncorrectable word, with syndrome 0x03
 fill beat with mem_fill_err                        UE logged (source memory fill), the beat's words stored
                                                    poisoned, rsp_err on that beat when it answers a read miss
-partial write into an uncorrectable word           rsp_err on the acknowledgement, the word stored poisoned
+partial write into an uncorrectable word           rsp_err on the acknowledgement, the word stored poisoned.
+                                                   A word of the beat with no strobe set is not rewritten.
 write miss whose written beat came with            rsp_err on the acknowledgement
 mem_fill_err
 whole-word write over a poisoned word              the word stored clean, no error
@@ -300,10 +306,14 @@ rsp_ready held low                                     responses wait in the ten
                                                        when it is full. No response is lost or repeated.
 snp_ready held low                                     snoops wait, and responses that wait for a snoop hold the responses
                                                        behind them
+requests to a line with a snoop not yet transferred    wait until that snoop has been transferred on snp, so no core sees a
+                                                       WRITE's data while another still holds the old copy
 several waiting requests and new requests              at most eight requests wait, req_ready falls before a ninth could, and
                                                        requests of other partitions keep being served
 way mask or quota changed under traffic                operations picked before the change arrives use the old value and later
-                                                       ones the new. Lines outside a new mask stay and still hit.
+                                                       ones the new. Lines outside a new mask stay and still hit. A partition
+                                                       keeps MSHRs and writeback entries above a lowered quota until they are
+                                                       freed, and takes no new one until it is below the quota.
 AHB access during rst_n                                taken normally, as described under Resets at the ports
 =====================================================  ==========================================================================
 
@@ -435,6 +445,10 @@ The block relies on its environment for the following rules.
 * A core that holds a line U writes it back on wbk when it evicts it and when it is recalled,
   with wbk_dirty telling whether it changed the line.
 * snp_ready is raised only when every core in snp_mask has acted on the snoop.
+* A response that has left on rsp reaches its core before any snoop that leaves on snp later.
+* A core ignores a RECALL or INVALIDATE for a line that it holds in I. A RECALL reaching a core in S
+  or an INVALIDATE reaching a core in U is a protocol error, which the testbench's core models
+  flag.
 * The memory controller answers each read exactly once with the ID it was given, and serves a read
   that follows a writeback of the same line with the written data.
 * The AHB-Lite master makes only 32-bit accesses and starts no transfer to the slave in the first two

@@ -15,9 +15,9 @@ to its own miss, writeback and occupancy quotas, which software sets over a 32-b
 In this document "partition" always means a cache partition, never a piece of the layout.
 
 The block is built flat in IHP SG13G2 as one sign-off level, ``ucluelet_llc``, with 14 SRAM macros
-and about 31,000 standard cells as placed. Every port, field and register is listed in the
-Ucluelet-LLC interface document, which also gives the latency, throughput and ordering that can be
-seen at the ports.
+and about 49,000 standard cells from synthesis, against an estimate of 31,000 in the requirements.
+Every port, field and register is listed in the Ucluelet-LLC interface document, which also gives
+the latency, throughput and ordering that can be seen at the ports.
 
 
 Addresses
@@ -96,7 +96,7 @@ P0     Request in the ingress register. The arbiter picks a fill, a core writeba
        replay or a new request, in that order, and the pick drives the tag macro address. A fill
        writes its tag here.
 P1     Tag access. The P1 register drives the state read address. The line address is compared
-       with the MSHRs, open recalls, merges in flight and the writeback buffer.
+       with the MSHRs, open recalls, the writeback buffer and the snoop queue.
 P2     Tag SEC-DED correction and four-way compare, registered. State access, registered at the
        macro. The set is compared with the last two state writes.
 P3     The state loop decides the outcome and writes the next state into port B of both state
@@ -152,9 +152,9 @@ writes come from two bypass registers. The set compares are made in P2 and regis
 sees only a 3:1 select. Every operation in P3 writes the state word of its set, unchanged when
 nothing changes, so the bypass registers always hold the last two writes.
 
-The P1 address compares get the same treatment. A new MSHR, recall or writeback-buffer entry
-allocated at P3 by operation n-1 or n-2 is not yet visible to the registered compares of operation
-n, so its line is compared with the line of n directly and combined in P3. A request whose awaited
+The P1 address compares get the same treatment. A new MSHR, recall, writeback-buffer entry or
+snoop allocated at P3 by operation n-1 or n-2 is not yet visible to the registered compares of
+operation n, so its line is compared with the line of n directly and combined in P3. A request whose awaited
 event happens between its P1 compare and its entry into the replay queue is entered as already
 woken, so it never waits for an event that has passed.
 
@@ -217,6 +217,7 @@ Cause of a replay                                           Wakes on
 line has an open miss, or its tag matches a way in P        the fill of the line
 line has an open recall, or is U in the requesting core     the awaited writeback landing
 line has a partial-write merge in flight                    the merge written
+line has a snoop still queued                               that snoop's transfer on snp
 line is in the writeback buffer                             that entry drained to memory
 no MSHR free, or the partition's miss quota reached         an MSHR freed
 no writeback-buffer entry free for a dirty victim, or the   a writeback-buffer entry drained
@@ -294,10 +295,24 @@ drains to memory unconditionally.
 Snoop order and completion
 --------------------------
 
-A snoop must not overtake a response that the same core still has to receive, or the core would
-ignore the snoop and then install stale data. A snoop created at P3 of request n therefore leaves on
-snp only after every response beat charged at P0 by operations issued before n has left on rsp.
-The snoop queue has four entries and keeps them in order.
+A snoop must not overtake a response of its line that a core still has to receive, or the core
+would ignore the snoop and then install stale data. A snoop created at P3 therefore counts the
+response beats ahead of it, those already in the response queue and those of operations in P4 to
+P6, and it leaves on snp only after all of them have left on rsp. Earlier responses of its line
+are always among them, because a request to a line with an open miss replays and never leaves a
+response still waiting for memory. The snoop queue has four entries and sends them in the order in
+which they were created.
+
+The snoop does not wait for the responses of misses that are still waiting for memory. An earlier
+version of this rule did, and the message model found it deadlocks. A held write acknowledgement at
+the head of the response queue waits for its INVALIDATE, the INVALIDATE waits for a fill of another
+line, and that fill's beats wait behind the held acknowledgement.
+
+While a snoop is queued, its line is not finished. A request to a line with a snoop not yet
+transferred replays and wakes when that snoop transfers, and the snoops allocated by n-1 and n-2
+are compared like their MSHRs. Otherwise a core could read a WRITE's new data while another core
+still holds the old copy, or a stale RECALL or INVALIDATE could reach a core that has since taken
+the line again.
 
 A transfer on snp means that the interconnect has delivered the snoop and every core in snp_mask
 has acted on it. For INVALIDATE the cores have invalidated their copies. For RECALL they have taken
@@ -327,7 +342,9 @@ The writeback buffer has WB_DEPTH entries (planned 4, accepted 2 to 6). Each hol
 address and the partition charged for it, which is the requester's partition for a victim and
 wbk_part for a core writeback. A core writeback reserves an entry and a unit of its partition's
 writeback quota when it is picked at P0, because only its lookup tells whether it goes to memory,
-and it returns the reservation at P3 when it lands in its line. The buffer drains in order on
+and it returns the reservation at P3 when it lands in its line. It is picked only when an entry
+would still be left for a request in P3, so a victim and a core writeback never take the same last
+entry. The buffer drains in order on
 mem_wb, beat 0 first. The memory controller
 must serve a later read of the same line with the written data, because the slice lets a miss to
 that line leave on mem_rd as soon as the entry has drained.
@@ -358,7 +375,9 @@ beat that arrived with mem_fill_err and the eviction of an uncorrectable word al
 poison.
 A poisoned word is stored with its own computed check bits XOR 8'h03. The syndrome 0x03 has even
 weight and is no column of the code, so every poisoned word reads as uncorrectable whatever its
-data, and the log shows syndrome 0x03. A word fully overwritten by a write is stored clean again. A
+data, and the log shows syndrome 0x03. A word fully overwritten by a write is stored clean again.
+A partial write writes back only the words that its strobes touch, so an untouched word of its beat
+keeps its stored bits, errors included. A
 beat with an uncorrectable or poisoned word leaves on mem_wb with mem_wb_err, and a read of it
 returns rsp_err.
 
@@ -482,8 +501,8 @@ Scan and test
 
 The sign-off modes are ``func`` and ``shift``. In shift both clocks run at 40 ns (25 MHz) with
 scan_en and test_mode at 1. There are nine mux-D scan chains. Chains 0 to 7 are on clk and balanced
-within 5%, and chain 8 is on hclk. With about 8,600 core-domain flops a core chain is about 1,080
-flops long, so one load takes about 43 us at 25 MHz. No chain mixes clocks or ends on a
+within 5%, and chain 8 is on hclk. With about 11,500 core-domain flops a core chain is about 1,440
+flops long, so one load takes about 58 us at 25 MHz. No chain mixes clocks or ends on a
 synchroniser's first stage. test_mode bypasses the reset synchronisers, so rst_n and hresetn
 control the flops directly during test. The scan ports stand in the RTL with scan_out tied low
 until insertion. The SRAM macros are not scanned and their BIST ports are tied off.
@@ -563,17 +582,18 @@ RM_IHPSG13_2P_256x32_c2_bm_bist     2      702.83 x 136.97       0.1925
 total                               14                           1.7392
 ==================================  =====  ====================  ============
 
-With about 0.65 mm2 of standard cells before scan, the core needs (0.65 + 1.739) / 0.46 =
-5.19 mm2. At a width to height of 3:2 that is about 2,791 by 1,861 um, which rounds to 5,815
-sites of 0.48 um and 492 rows of 3.78 um (2,791.2 by 1,859.8 um). The flow takes the cell area
-from the synthesized netlist and repeats this sum, so the core follows the real netlist. The cell
-area here is an estimate. The die adds 20 um on every side of the core for the pins and the edge
-of the supply grid, so it is about 2,831 by 1,900 um.
+We first estimated 0.65 mm2 of standard cells before scan. The first synthesis gives 0.92 mm2
+once the buffers that ABC inserts are removed, so the core needs (0.92 + 1.739) / 0.46 = 5.78 mm2.
+At a width to height of 3:2 that is about 2,945 by 1,963 um, and the flow, which snaps to the site
+grid of 0.48 um by 3.78 um, makes it 2,947 by 1,962 um. The flow takes the cell area from the
+synthesized netlist and repeats this sum, so the core follows the netlist as it changes. The die
+adds 20 um on every side of the core for the pins and the edge of the supply grid.
 
-As placed, scan flops (sg13g2_sdfrbp_1 at 68.9 um2 instead of 52.6 um2 for about 9,000 flops), about
-3,000 hold cells and the clock tree add roughly 0.2 mm2, so the utilization as placed comes to
-about 50%. Outside the macros the average cell density is only about 25%, so the channels and the
-spine can be filled densely near the macro pins where the data flow needs it.
+Scan flops (sg13g2_sdfrbp_1 at 68.9 um2 instead of 52.6 um2 for about 11,900 flops), timing
+repair and later the hold cells and clock tree add to this. After detailed placement the cells
+cover 1.35 mm2 and the utilization is 53%. Outside the macros the average cell density is still
+only about 33%, so the channels and the spine can be filled densely near the macro pins where the
+data flow needs it.
 
 Columns and channels
 --------------------
@@ -609,19 +629,21 @@ west                     D_00, 110, D_01, 20, D_02, 110, D_03, 100, C_0, 20, S1,
 east                     D_10, 110, D_11, 20, D_12, 110, D_13, 100, C_1, 20, T0, 110, T1     1,664
 =======================  ==================================================================  ===========
 
-The west column leaves 129 um of the 1,860 um core height spare and the east column 196 um. Each
-column is 784.48 um wide, so the spine between the macro edges is 2,791.2 - 2 x 784.48 = 1,222 um
-wide, or 1,142 um between the halos. Its vertical tracks (Metal2 and Metal4 at 0.48 um) number
-about 5,000, far above the roughly 800 north-south signals that cross it.
+The west column leaves 231 um of the 1,962 um core height spare and the east column 298 um. Each
+column is 784.48 um wide, so the spine between the macro edges is 2,947 - 2 x 784.48 = 1,378 um
+wide, or 1,298 um between the halos. Its vertical tracks (Metal2 and Metal4 at 0.48 um) number
+about 5,700, far above the roughly 800 north-south signals that cross it.
 
 Cells
 -----
 
-We expect about 9,000 flip-flops, a fifth of them in the replay queue, response queue and
-writeback buffer. About 31,000 standard cells as placed include scan, the clock gates and about
-3,000 hold cells at the macro inputs. The first synthesis counts the cells, and WB_DEPTH (2 to 6,
-about 900 cells an entry) then brings the count nearest 31,000. If the design is still far from it,
-the estimate is corrected, and nothing is padded or cut.
+We first expected about 9,000 flip-flops and about 31,000 standard cells as placed, including
+scan, the clock gates and about 3,000 hold cells at the macro inputs. The first synthesis, with
+WB_DEPTH = 4, has 11,935 flip-flops, 49 clock gates and 49,440 cells once ABC's buffers are removed.
+WB_DEPTH (2 to 6, about 900 cells an entry) cannot close a gap of this size, so the estimate is
+corrected to the synthesized count and nothing is padded or cut. After detailed placement there
+are about 77,800 cells, above the sign-off ceiling of 62,000 cells as placed, so the count is an
+open item of the flow.
 
 
 Timing budget
@@ -636,10 +658,15 @@ the placed design is timed.
 ======================  ==========================================================  ==============================================
 Path                    Need                                                        Budget
 ======================  ==========================================================  ==============================================
-data macro read         6.48 to 6.53 ns access (10 to 34 fF), 6.86 ns derated,      output register within 100 um of the pins,
-                        7.31 ns with setup and uncertainty                          about 1.0 ns slack, 0.9 ns after the derated
-                                                                                    divergent part of the clock tree
+data macro read         6.48 to 6.53 ns access (10 to 34 fF), 6.86 ns derated,      about 1.0 ns for the wire to the read register
+                        7.31 ns with setup and uncertainty                          and the skew, shared with the correction path
+                                                                                    as described below
 check macro read        6.45 to 6.50 ns access, 6.83 ns derated                     as the data read
+macro read data load    A_DOUT drives at most 0.064 pF                              a buffer within about 100 um of the pin where
+                                                                                    the read register stands farther away
+beat correction         read register, bank select, syndrome, decode and error      7.4 ns after clock to output, setup and
+(P6, P7)                flags into the response queue and the error log in one      uncertainty. The bank select must come after
+                        cycle                                                       the decode, so that its fan-out is off the path.
 tag read                5.22 to 5.27 ns access, 5.53 ns derated                     registered at the pins, about 2.3 ns slack,
                                                                                     correction and compare in P2
 state read              5.32 to 5.37 ns access, 5.64 ns derated                     registered at the pins, about 2.2 ns slack
@@ -655,6 +682,15 @@ ports                   3.3, 3.75, 4.2 and 10 ns outside, measured from the mean
                         clock arrival of the block's registers                      pin, at least 2.8 ns slack on the memory
                                                                                     controller outputs, more elsewhere
 ======================  ==========================================================  ==============================================
+
+The read hit pays the wire from a column to the spine and on to the rsp port registers at the
+north edge, up to about 1,500 um, in either P5 or P6, and neither cycle has room for all of it.
+With the read registers 200 to 800 um from the pins, placement leaves the macro read 0.01 to
+0.04 ns of slack with ideal clocks. Moving the registers to the pins moves the same wire onto the
+correction path and costs it 0.5 ns there. The two cycles therefore close together, by sizing and
+by placing the last level of the response multiplexer next to the port registers, and the clock
+tree must not make the SRAM clocks later than the read registers' clocks. No register can be added
+on this path.
 
 Port budgets are counted from the mean clock arrival at the block's registers, so the insertion
 delay cancels and only a register's distance from the mean (at most about 0.3 ns) counts. An input
@@ -672,12 +708,70 @@ leave 1 ns for the last levels of the tree.
 Protocol models
 ===============
 
-Coherence and replay are a main job of this block, so both are model-checked in Murphi before the
-coherence RTL. The message model has two cores, the slice and memory on one and two lines, and
-treats a message that a state does not expect as an error. The pipeline model runs P0 to P3 cycle by
-cycle with its MSHRs, replay queue, writeback buffer, pending merges and only the bypasses stated
-above. Both check ownership, data, order and deadlock, and each counterexample becomes a testbench
-case. ``make model`` runs them outside CI. They have not been run yet.
+Coherence and replay are a main job of this block, so both were model-checked in Murphi before the
+coherence RTL. ``make model`` runs them outside CI with rumur. The message model has two cores, the
+slice and memory and treats a message that a state does not expect as an error. The pipeline model
+runs P0 to P3 cycle by cycle on one set with its MSHRs, replay queue, writeback buffer, pending
+merges and only the bypasses stated above. Both check ownership (a single writer, and a presence
+vector that covers every holder and every read in flight), data (every copy and every read has the
+latest value, a clean line equals memory, no write is lost), order (a RECALL reaching a core in S,
+or an INVALIDATE reaching a core in U, is an error) and deadlock.
+
+==============================  ====================================================  =========  ======  =============
+Model                           Size                                                  States     Time    Result
+==============================  ====================================================  =========  ======  =============
+messages                        2 cores, 2 lines, 2 ways, 2 MSHRs, response queue 2,  2,398,034  161 s   no error,
+                                snoop queue 2, writeback buffer 2                                        liveness proved
+pipeline                        2 cores, 2 lines, 1 way, 2 MSHRs, replay queue 2,     1,852,391  86 s    no error
+                                writeback buffer 1, snoop queue 1, 2 requests
+pipeline, 3 requests            as above, searched to depth 28                        4,815,813  198 s   no error
+==============================  ====================================================  =========  ======  =============
+
+In the pipeline model, liveness took too long, so deadlock is checked by two progress invariants:
+every replay waits for an event still to come, and every request waits for something still to
+come. Each check was seen to fail once on a model with one rule of this specification taken out.
+
+===============================================  ==================================================
+Rule taken out                                   Failure
+===============================================  ==================================================
+dirty OR wbk_dirty on a core writeback           a clean line differs from memory
+RD_UNIQUE response held for its INVALIDATE       two writers
+snoop waits only for the beats ahead of it       deadlock
+snoop queue in the P1 compare                    stale data read, and a RECALL reaching a core in S
+second state bypass register                     one way reserved twice (review R1 and R3)      
+bypass of allocations by n-1 and n-2             RD_UNIQUE one cycle after a merge misses the merge
+merging way excluded from victim choice          a merge into a way that no longer holds its line
+already-woken entry into the replay queue        a replay waiting for an event that has passed
+replay admission rule                            replay queue overflow
+===============================================  ==================================================
+
+The models found two faults in the first form of this specification, which are fixed above. A
+queued snoop did not block its line, so a read could see a WRITE's new data while another core still held the old copy, and a
+stale snoop could reach a core that had taken the line again. A snoop that waited for every
+response charged before it deadlocked behind a held response. Each counterexample is planned as a
+case of the testbench run test=review_coherence.
+
+The model writers also settled these points, which the rest of this specification follows:
+
+* A core writeback that lands closes both the recall of its line and an eviction's open old line.
+  Otherwise a WRITE that recalled a line which was then evicted would replay forever.
+* A RECALL or INVALIDATE that reaches a core in I is ignored.
+* A response that has left on rsp reaches its core before any snoop that leaves on snp later.
+* A WRITE takes effect when its acknowledgement is generated, once merged and after its INVALIDATE
+  has transferred.
+* The victim of a miss keeps its old tag in P until the fill writes the new tag at its P0, so a
+  request for the old line matches a way in P and replays.
+* A replay on a line compare wakes on any event of that line.
+
+The message model leaves out pipeline timing, byte strobes, quotas, poison, more than one request
+per core and the order within req and wbk, all of whose orders it explores. It also sends nothing of
+the slice's own copy when it evicts a line in U(d), while the design writes a dirty copy to the
+writeback buffer ahead of d's writeback, which the buffer's order makes harmless. The pipeline
+model leaves out the data stages P4 to P7 (a merge writes five cycles after its P3), the idle issue
+slot, the response queue and its credits, quotas, poison, whole-word writes, the PLRU (one way),
+the fill buffer and the cores' own evictions. Its full search has at most two requests
+outstanding, and three requests, which are needed to fill the replay queue, are searched to depth
+28 only.
 
 
 Changes after netlist freeze

@@ -11,6 +11,7 @@ CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUFFER = sg13g2_buf_16
 CLOCK_GATES = sg13g2_slgcp_1
 CTS_GATE_GROUP = 4
+CTS_GATE_SPAN = 40
 MACRO_LEAD = 0.1
 MACRO_CLOCK_BUFFER = sg13g2_buf_2
 
@@ -25,20 +26,91 @@ ANTENNA_MARGIN = 30
 ANTENNA_ROUNDS = 3
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ROUTE_SEED = 7
+ROUTE_ITERATIONS = 64
 
 # The SRAMs' LEFs name empty placeholder cells
 GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
+# Hand-off views, one session a corner
+VIEW_CORNERS = slow typ fast
+TYP_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_TYP_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Project checks against the specification
+INSERTION_LIMIT = 3.0
+SKEW_LIMIT = 0.6
+LEAD_LIMIT = 0.2
+CELLS_PLANNED = 31000
+CELLS_TOLERANCE_PCT = 10
+MACROS_PLANNED = 14
+UTILIZATION_PCT = 46
+UTILIZATION_TOLERANCE_PCT = 0.5
+UNCOUNTED_CELLS = sg13g2_antennanp
+FLOORPLAN_ODB = $(BUILD)/2_1_outline.odb
+CHAIN_REPORT = $(BUILD)/reports/scan_chains.txt
+SIGNOFF_OUT = build/signoff/ucluelet_llc
+
+# OpenROAD and KLayout keep to eight cores
+BACK_CPUS = 0-7
+BACK_OPENROAD = taskset -c $(BACK_CPUS) $(OPENROAD)
+
 BACK_STAGE = BUILD=$(BACK) python3 flow/stage.py
 BACK_COMMON = flow/settings/common.mk flow/common.tcl flow/back.mk $(FUNC_SDC)
 
-.PHONY: cts route finish views back
+.PHONY: cts route finish views back checks check-clock check-scan check-reset check-size signoff
 
 cts: $(PLACED_STAGE)
 	@mkdir -p $(BACK)/reports
 	@$(BACK_STAGE) cts --inputs $(PLACED_ODB) $(BACK_COMMON) flow/cts.tcl \
-	  --outputs $(BACK)/9_cts.odb -- $(OPENROAD) flow/cts.tcl
+	  --outputs $(BACK)/9_cts.odb -- $(BACK_OPENROAD) flow/cts.tcl
 
 route: cts
 	@$(BACK_STAGE) route --after cts --inputs $(BACK_COMMON) flow/route.tcl \
-	  --outputs $(BACK)/10_route.odb -- $(OPENROAD) flow/route.tcl
+	  --outputs $(BACK)/10_route.odb -- $(BACK_OPENROAD) flow/route.tcl
+
+finish: route
+	@$(BACK_STAGE) finish --after route --inputs $(BACK_COMMON) flow/finish.tcl \
+	  --outputs $(BACK)/11_final.odb $(BACK)/$(DESIGN).gds -- $(BACK_OPENROAD) flow/finish.tcl
+
+views: $(foreach corner,$(VIEW_CORNERS),views-$(corner))
+
+views-%: finish
+	@$(BACK_STAGE) views-$* --after finish --inputs $(BACK_COMMON) $(SHIFT_SDC) flow/views.tcl \
+	  --outputs $(BACK)/views/$(DESIGN)_$*.lib $(BACK)/views/$(DESIGN)_$*.spef -- \
+	  env VIEW_CORNER=$* $(BACK_OPENROAD) flow/views.tcl
+
+back: views
+
+# Core clock over every sink, at each corner on the extracted views
+check-clock: views
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  case $$corner in \
+	    slow) cell=$(SLOW_LIB); macros="$(MACRO_SLOW_LIBS)";; \
+	    typ) cell=$(TYP_LIB); macros="$(MACRO_TYP_LIBS)";; \
+	    fast) cell=$(FAST_LIB); macros="$(MACRO_FAST_LIBS)";; \
+	  esac; \
+	  CORNER=$$corner CELL_LIB=$$cell MACRO_LIBS="$$macros" ODB=$(BACK)/11_final.odb SDC=$(FUNC_SDC) \
+	    SPEF=$(BACK)/views/$(DESIGN)_$$corner.spef $(BACK_OPENROAD) flow/checks/clock_tree.tcl \
+	    > $(BACK)/reports/clock_$$corner.log 2>&1 || status=1; \
+	  sed -n '/register and/,$$p' $(BACK)/reports/clock_$$corner.log; \
+	done; exit $$status
+
+check-scan: finish
+	NETLIST=$(BACK)/$(DESIGN).v WORK=$(BACK)/scan python3 flow/checks/scan_shift.py
+
+check-reset: finish
+	NETLIST=$(BACK)/$(DESIGN).v WORK=$(BACK)/reset python3 flow/checks/reset_state.py
+
+check-size: $(PLACED_STAGE)
+	$(OPENROAD_PYTHON) flow/checks/size.py
+
+checks: check-clock check-scan check-reset check-size
+
+# Rebuild to GDS, then the sign-off run and the project's own checks
+signoff: views
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@status=0; \
+	signoff run signoff/ucluelet_llc.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status

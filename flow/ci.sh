@@ -3,6 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 export BUILD=build/flow
+config=${SIGNOFF_CONFIG:-signoff/ucluelet_llc.toml}
 
 # Synthesis through global placement; stages stop on unconstrained endpoints
 make scan
@@ -11,7 +12,7 @@ make scan
 python3 flow/checks/log_check.py $BUILD/logs/place.log $BUILD/logs/scan.log $BUILD/logs/grid.log
 
 # Constraints and taps by the sign-off command
-signoff run signoff/ucluelet_llc.toml --early $BUILD/6_scan.odb --out build/signoff/early
+signoff run $config --early $BUILD/6_scan.odb --out build/signoff/early
 
 # Floorplan and scan targets
 make check-floorplan

@@ -45,8 +45,3 @@ proc read_constraints {sdc} {
   }
 }
 
-# The flow leaves scan_en and test_mode free, so that repair buffers the enable and
-# the reset bypass and times shift paths too. Sign-off holds them in each mode.
-proc free_test_controls {} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
-}

@@ -18,23 +18,27 @@ routing_layers
 read_constraints $::env(FUNC_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The scan enable stays free while repair_design buffers it to every clock
+# gate copy. The SDC holds it at 0 again once it is read after the tree.
+unset_case_analysis [get_ports scan_en]
+
 # Clock gates split by location
 # A gate that clocks a whole register bank puts a subtree of its own below a
 # leaf of the main tree, over a nanosecond later than the other registers.
-# Copies of the gate, each driving at most CTS_GATE_GROUP registers next to it,
-# take the place of leaf buffers instead.
-proc split_by_location {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+# Copies of the gate, each driving at most CTS_GATE_GROUP registers within
+# CTS_GATE_SPAN of each other, take the place of leaf buffers instead.
+proc split_by_location {sinks size span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set up [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $size && max($across, $up) <= $span)} {
+    return [list $sinks]
+  }
   set sorted [lsort -integer -index [expr {$across >= $up ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_by_location [lrange $sorted $half end] $size]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_by_location [lrange $sorted $half end] $size $span]]
 }
 
 set block [ord::get_db_block]
@@ -50,7 +54,8 @@ foreach gate [$block getInsts] {
     }
   }
   set index 0
-  foreach group [split_by_location $sinks $::env(CTS_GATE_GROUP)] {
+  set span [expr {round($::env(CTS_GATE_SPAN) * [$block getDbUnitsPerMicron])}]
+  foreach group [split_by_location $sinks $::env(CTS_GATE_GROUP) $span] {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
     if {$index == 0} {
@@ -115,6 +120,9 @@ estimate_parasitics -placement
 # buffer in front of it, about 0.1 ns, and is measured again.
 proc late_arrival {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    error "no clock reaches [get_full_name $pin]"
+  }
   return [sta::time_sta_ui [$path arrival]]
 }
 set macro_clocks {}
@@ -132,6 +140,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
   }
 }
 for {set round 1} {$round <= 3} {incr round} {
+  sta::find_timing
   set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers {late_arrival $pin}]] / [llength $registers]}]
   set delayed 0
   foreach pin $macro_clocks {
@@ -154,25 +163,29 @@ for {set round 1} {$round <= 3} {incr round} {
 report_worst_slack -max
 report_worst_slack -min
 
-# Setup, then hold with margin, at both corners
+# Setup in the functional mode, then hold with margin, at both corners
+# For hold the scan enable is freed, so that the shift paths between scan
+# flops get their delay cells too. Their setup at the core clock's period
+# would be far stricter than shifting at 25 MHz, so setup repair leaves them.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 detailed_placement
 check_placement -verbose
 optimize_mirroring
 
-# Reports
+# Reports in the functional mode
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 file mkdir $back/reports
 foreach corner {slow fast} {
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
+  set scene [sta::find_scene $corner]
+  puts [format "%s: worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
-report_tns
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -corner slow \
-  > $back/reports/cts_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -corner fast \
-  > $back/reports/cts_hold.rpt
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -scenes slow > $back/reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -scenes fast > $back/reports/cts_hold.rpt
 report_design_area
 
 write_db $back/9_cts.odb

@@ -37,7 +37,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # Global route on Metal2 to Metal5 with the floorplan's headroom
 routing_layers
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+# Overflow is reported and left to the detailed router rather than stopping
+# here, so that every run reaches a GDS and a DRC count.
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 write_guides $back/route.guide
 
 # Usage of the SRAM channels and the spine
@@ -123,9 +125,12 @@ close $report
 
 # Timing on global-route parasitics
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "%s: worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+report_tns -digits 3
 
 # Antenna diodes while the rows still have room
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
@@ -139,8 +144,9 @@ check_placement
 
 # Detailed route
 set route_options [list -output_drc $reports/route_drc.rpt -output_maze $back/maze.log \
-  -or_seed $::env(ROUTE_SEED) -verbose 1 -drc_report_iter_step 10]
+  -or_seed $::env(ROUTE_SEED) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 -drc_report_iter_step 10]
 detailed_route {*}$route_options
+write_db $back/10_route.odb
 
 # Diodes for what the router left, with fill taken out to make room
 set round 0

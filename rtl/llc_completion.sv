@@ -157,6 +157,17 @@ module llc_completion
   logic [1:0] beat1_ce_word;
   logic [1:0] beat0_ue_word;
   logic [1:0] beat1_ue_word;
+  logic [1:0][7:0] beat0_syndrome;
+  logic [1:0][7:0] beat1_syndrome;
+  logic [30:0] beat0_line;
+  logic [30:0] beat1_line;
+  logic tag_corrected_event;
+  logic tag_uncorrectable_event;
+  logic [7:0] tag_syndrome;
+  logic [30:0] tag_line;
+  logic fill0_event;
+  logic fill1_event;
+  logic [30:0] fill1_line;
 
   // write data follows the operation
   always_ff @(posedge clk) begin
@@ -314,12 +325,41 @@ module llc_completion
   assign beat1_write_data = beat1_data;
   assign beat1_write_error = beat1_error;
 
-  // error events, one of each kind per cycle: data beat 1, data beat 0, tag, fill
-  assign beat0_ce_word = stage_p6.valid ? beat0_word_corrected : 2'd0;
-  assign beat1_ce_word = stage_p7.valid ? beat1_word_corrected : 2'd0;
-  assign beat0_ue_word = stage_p6.valid ? beat0_word_uncorrectable : 2'd0;
-  assign beat1_ue_word = stage_p7.valid ? beat1_word_uncorrectable : 2'd0;
+  // Error events are registered as they come from the decoders, then one of each kind is picked
+  // in the next cycle, so the log path does not follow the SEC-DED trees in the same cycle.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      beat0_ce_word <= 2'd0;
+      beat0_ue_word <= 2'd0;
+      beat1_ce_word <= 2'd0;
+      beat1_ue_word <= 2'd0;
+      tag_corrected_event <= 1'b0;
+      tag_uncorrectable_event <= 1'b0;
+      fill0_event <= 1'b0;
+      fill1_event <= 1'b0;
+    end else begin
+      beat0_ce_word <= stage_p6.valid ? beat0_word_corrected : 2'd0;
+      beat0_ue_word <= stage_p6.valid ? beat0_word_uncorrectable : 2'd0;
+      beat1_ce_word <= stage_p7.valid ? beat1_word_corrected : 2'd0;
+      beat1_ue_word <= stage_p7.valid ? beat1_word_uncorrectable : 2'd0;
+      tag_corrected_event <= decision_p4.tag_corrected;
+      tag_uncorrectable_event <= decision_p4.tag_uncorrectable;
+      fill0_event <= stage_p4.valid & stage_p4.fill & op_p4.fill_error[0];
+      fill1_event <= stage_p5.valid & stage_p5.fill & stage_p5.fill_error;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    beat0_syndrome <= beat0_word_syndrome;
+    beat1_syndrome <= beat1_word_syndrome;
+    beat0_line <= stage_p6.line;
+    beat1_line <= stage_p7.line;
+    tag_syndrome <= decision_p4.tag_syndrome;
+    tag_line <= line_of(op_p4.address);
+    fill1_line <= stage_p5.line;
+  end
+
+  // pick: data beat 1, data beat 0, tag, fill
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       ce_valid <= 1'b0;
@@ -331,41 +371,41 @@ module llc_completion
       ue_address <= 32'd0;
       ue_syndrome <= 8'd0;
     end else begin
-      ce_valid <= (|beat1_ce_word) | (|beat0_ce_word) | decision_p4.tag_corrected;
+      ce_valid <= (|beat1_ce_word) | (|beat0_ce_word) | tag_corrected_event;
       if (|beat1_ce_word) begin
         ce_source <= SOURCE_DATA;
-        ce_address <= {stage_p7.line, 1'b1};
-        ce_syndrome <= beat1_ce_word[0] ? beat1_word_syndrome[0] : beat1_word_syndrome[1];
+        ce_address <= {beat1_line, 1'b1};
+        ce_syndrome <= beat1_ce_word[0] ? beat1_syndrome[0] : beat1_syndrome[1];
       end else if (|beat0_ce_word) begin
         ce_source <= SOURCE_DATA;
-        ce_address <= {stage_p6.line, 1'b0};
-        ce_syndrome <= beat0_ce_word[0] ? beat0_word_syndrome[0] : beat0_word_syndrome[1];
-      end else if (decision_p4.tag_corrected) begin
+        ce_address <= {beat0_line, 1'b0};
+        ce_syndrome <= beat0_ce_word[0] ? beat0_syndrome[0] : beat0_syndrome[1];
+      end else if (tag_corrected_event) begin
         ce_source <= SOURCE_TAG;
-        ce_address <= {line_of(op_p4.address), 1'b0};
-        ce_syndrome <= decision_p4.tag_syndrome;
+        ce_address <= {tag_line, 1'b0};
+        ce_syndrome <= tag_syndrome;
       end
 
-      ue_valid <= (|beat1_ue_word) | (|beat0_ue_word) | decision_p4.tag_uncorrectable | (stage_p4.valid & stage_p4.fill & op_p4.fill_error[0]) | (stage_p5.valid & stage_p5.fill & stage_p5.fill_error);
+      ue_valid <= (|beat1_ue_word) | (|beat0_ue_word) | tag_uncorrectable_event | fill0_event | fill1_event;
       if (|beat1_ue_word) begin
         ue_source <= SOURCE_DATA;
-        ue_address <= {stage_p7.line, 1'b1};
-        ue_syndrome <= beat1_ue_word[0] ? beat1_word_syndrome[0] : beat1_word_syndrome[1];
+        ue_address <= {beat1_line, 1'b1};
+        ue_syndrome <= beat1_ue_word[0] ? beat1_syndrome[0] : beat1_syndrome[1];
       end else if (|beat0_ue_word) begin
         ue_source <= SOURCE_DATA;
-        ue_address <= {stage_p6.line, 1'b0};
-        ue_syndrome <= beat0_ue_word[0] ? beat0_word_syndrome[0] : beat0_word_syndrome[1];
-      end else if (decision_p4.tag_uncorrectable) begin
+        ue_address <= {beat0_line, 1'b0};
+        ue_syndrome <= beat0_ue_word[0] ? beat0_syndrome[0] : beat0_syndrome[1];
+      end else if (tag_uncorrectable_event) begin
         ue_source <= SOURCE_TAG;
-        ue_address <= {line_of(op_p4.address), 1'b0};
-        ue_syndrome <= decision_p4.tag_syndrome;
-      end else if (stage_p4.valid & stage_p4.fill & op_p4.fill_error[0]) begin
+        ue_address <= {tag_line, 1'b0};
+        ue_syndrome <= tag_syndrome;
+      end else if (fill0_event) begin
         ue_source <= SOURCE_FILL;
-        ue_address <= {line_of(op_p4.address), 1'b0};
+        ue_address <= {tag_line, 1'b0};
         ue_syndrome <= 8'd0;
-      end else if (stage_p5.valid & stage_p5.fill & stage_p5.fill_error) begin
+      end else if (fill1_event) begin
         ue_source <= SOURCE_FILL;
-        ue_address <= {stage_p5.line, 1'b1};
+        ue_address <= {fill1_line, 1'b1};
         ue_syndrome <= 8'd0;
       end
     end

@@ -1,10 +1,9 @@
-// The line data store: two banks of four 512x64 word macros and one 512x32 check
-// macro, with a (72,64) SEC-DED code per word. Each command owns slot A in its P4
-// (words 0 and 1 and the check word) and slot B in its P5 (words 2 and 3). Read
-// data is registered at the macro pins and corrected in the next cycle, beat 0 in
-// P6 and beat 1 in P7. A partial write reads its beat, merges and re-encodes it,
-// and writes it back in P8 and P9, the slots of the empty command that the
-// arbiter leaves four cycles behind it.
+// Two banks of four 512x64 word macros and one 512x32 check macro hold the line
+// data with a (72,64) SEC-DED code per word. Each command owns slot A in its P4
+// (words 0 and 1 and the check word) and slot B in its P5 (words 2 and 3), and the
+// read data is registered at the macro pins and corrected in the next cycle.
+// A partial write merges and re-encodes its beat and writes it back in its P8 and
+// P9, the slots of the empty command that the arbiter leaves four cycles behind.
 module llc_data_banks
   import llc_secded_pkg::*;
 (
@@ -245,11 +244,17 @@ module llc_data_banks
   end
 
   // P5 words 2 and 3 to write
+  // A variably indexed entry is taken whole and then split, because Icarus
+  // cannot part-select it directly. The unused halves are removed in synthesis.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [255:0]  source_line_p5;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [127:0]  source_upper_p5;
   logic [127:0]  fill_merged_beat_p5;
   logic [127:0]  upper_beat_p5;
 
-  assign source_upper_p5 = stage_p5.line_source ? writeback_line[stage_p5.line_entry][255:128] : fill_line[stage_p5.line_entry][255:128];
+  assign source_line_p5 = stage_p5.line_source ? writeback_line[stage_p5.line_entry] : fill_line[stage_p5.line_entry];
+  assign source_upper_p5 = source_line_p5[255:128];
 
   for (genvar word = 0; word < 2; word++) begin : g_fill_merge_p5
     assign fill_merged_beat_p5[64*word +: 64] = merge_word(source_upper_p5[64*word +: 64], write_data_p5[64*word +: 64], write_strobe_p5[8*word +: 8]);
@@ -482,21 +487,41 @@ module llc_data_banks
   logic [1:0][7:0]   beat0_syndrome;
   logic [15:0]       check_upper_p7;
 
-  for (genvar word = 0; word < 2; word++) begin : g_decode_p6
-    llc_secded_72_64_decode u_decode (
-      .data         (read_word_a[stage_p6.way[1]][word]),
-      .check        (read_check[stage_p6.way[1]][8*word +: 8]),
-      .corrected    (beat0_corrected[word]),
-      .syndrome     (beat0_syndrome[word]),
-      .single_error (beat0_single[word]),
-      .double_error (beat0_double[word])
-    );
+  logic [1:0][1:0][63:0] bank_corrected_p6;
+  logic [1:0][1:0]       bank_single_p6;
+  logic [1:0][1:0]       bank_double_p6;
+  logic [1:0][1:0][7:0]  bank_syndrome_p6;
+
+  // Both banks are decoded and the bank is chosen after the decoders, so the
+  // widely fanned-out bank select stays off the syndrome path.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_decode_p6
+    for (genvar word = 0; word < 2; word++) begin : g_word
+      llc_secded_72_64_decode u_decode (
+        .data         (read_word_a[bank][word]),
+        .check        (read_check[bank][8*word +: 8]),
+        .corrected    (bank_corrected_p6[bank][word]),
+        .syndrome     (bank_syndrome_p6[bank][word]),
+        .single_error (bank_single_p6[bank][word]),
+        .double_error (bank_double_p6[bank][word])
+      );
+    end
   end
+
+  assign beat0_corrected = bank_corrected_p6[stage_p6.way[1]];
+  assign beat0_syndrome = bank_syndrome_p6[stage_p6.way[1]];
+  assign beat0_single = bank_single_p6[stage_p6.way[1]];
+  assign beat0_double = bank_double_p6[stage_p6.way[1]];
 
   // The check word register belongs to the next command by P7, so the bytes of
   // words 2 and 3 are kept here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] check_word_p6;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign check_word_p6 = read_check[stage_p6.way[1]];
+
   always_ff @(posedge clk) begin
-    check_upper_p7 <= read_check[stage_p6.way[1]][31:16];
+    check_upper_p7 <= check_word_p6[31:16];
   end
 
   // P7 beat 1 decode
@@ -505,16 +530,28 @@ module llc_data_banks
   logic [1:0]        beat1_double;
   logic [1:0][7:0]   beat1_syndrome;
 
-  for (genvar word = 0; word < 2; word++) begin : g_decode_p7
-    llc_secded_72_64_decode u_decode (
-      .data         (read_word_b[stage_p7.way[1]][word]),
-      .check        (check_upper_p7[8*word +: 8]),
-      .corrected    (beat1_corrected[word]),
-      .syndrome     (beat1_syndrome[word]),
-      .single_error (beat1_single[word]),
-      .double_error (beat1_double[word])
-    );
+  logic [1:0][1:0][63:0] bank_corrected_p7;
+  logic [1:0][1:0]       bank_single_p7;
+  logic [1:0][1:0]       bank_double_p7;
+  logic [1:0][1:0][7:0]  bank_syndrome_p7;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_decode_p7
+    for (genvar word = 0; word < 2; word++) begin : g_word
+      llc_secded_72_64_decode u_decode (
+        .data         (read_word_b[bank][word]),
+        .check        (check_upper_p7[8*word +: 8]),
+        .corrected    (bank_corrected_p7[bank][word]),
+        .syndrome     (bank_syndrome_p7[bank][word]),
+        .single_error (bank_single_p7[bank][word]),
+        .double_error (bank_double_p7[bank][word])
+      );
+    end
   end
+
+  assign beat1_corrected = bank_corrected_p7[stage_p7.way[1]];
+  assign beat1_syndrome = bank_syndrome_p7[stage_p7.way[1]];
+  assign beat1_single = bank_single_p7[stage_p7.way[1]];
+  assign beat1_double = bank_double_p7[stage_p7.way[1]];
 
   // merge of a partial write
   // Only touched words are written back. A partial word that read uncorrectable
@@ -638,13 +675,19 @@ module llc_data_banks
   end
 
   // beat outputs
-  logic       fill_error_p6;
-  logic [1:0] fill_error_p7;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [255:0] fill_line_p6;
+  logic [255:0] fill_line_p7;
+  logic [1:0]   fill_error_p6;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]   fill_error_p7;
   logic       decode_p6;
   logic       decode_p7;
   logic       merge_error_p7;
 
-  assign fill_error_p6 = fill_error[stage_p6.line_entry][0];
+  assign fill_line_p6 = fill_line[stage_p6.line_entry];
+  assign fill_line_p7 = fill_line[stage_p7.line_entry];
+  assign fill_error_p6 = fill_error[stage_p6.line_entry];
   assign fill_error_p7 = fill_error[stage_p7.line_entry];
   assign decode_p6 = stage_p6.read | (stage_p6.partial & ~stage_p6.beat);
   assign decode_p7 = stage_p7.read | (stage_p7.partial & stage_p7.beat);
@@ -657,8 +700,8 @@ module llc_data_banks
       beat0_data = beat0_corrected;
       beat0_error = |beat0_double;
     end else if (stage_p6.fill_response) begin
-      beat0_data = fill_line[stage_p6.line_entry][127:0];
-      beat0_error = fill_error_p6;
+      beat0_data = fill_line_p6[127:0];
+      beat0_error = fill_error_p6[0];
     end
   end
 
@@ -669,7 +712,7 @@ module llc_data_banks
       beat1_data = beat1_corrected;
       beat1_error = |beat1_double;
     end else if (stage_p7.fill_response) begin
-      beat1_data = fill_line[stage_p7.line_entry][255:128];
+      beat1_data = fill_line_p7[255:128];
       beat1_error = fill_error_p7[1];
     end else if (stage_p7.ack) begin
       beat1_error = stage_p7.ack_error | (stage_p7.fill_merge & fill_error_p7[stage_p7.beat]) | merge_error_p7;

@@ -68,6 +68,7 @@ module llc_miss_unit
 
   logic [2:0] free_index;
   logic allocate;
+  logic [MSHR_ENTRIES-1:0] free_select;
   logic [MSHR_ENTRIES-1:0] allocate_select;
   logic [MSHR_ENTRIES-1:0] landed;
   logic [MSHR_ENTRIES-1:0] recalled;
@@ -99,7 +100,9 @@ module llc_miss_unit
 
   assign mshr_available = ~&busy;
   assign allocate = decision.allocate_miss | decision.allocate_recall;
-  assign allocate_select = allocate ? (8'd1 << free_index) : 8'd0;
+  // the free entry is decoded from registers, the late allocation only gates it
+  assign free_select = (8'd1 << free_index) & ~busy;
+  assign allocate_select = free_select & {MSHR_ENTRIES{allocate}};
 
   // fill landing at P3 and recall clear at P4 by line
   always_comb begin
@@ -111,7 +114,7 @@ module llc_miss_unit
 
   assign line_valid_next = (line_valid & ~landed) | (allocate_select & {MSHR_ENTRIES{decision.allocate_miss}});
   assign recall_valid_next = (recall_valid & ~recalled) | (allocate_select & {MSHR_ENTRIES{decision.allocate_recall | decision.victim_recall}});
-  assign busy_next = (busy & (line_valid_next | recall_valid_next)) | allocate_select;
+  assign busy_next = (busy & ~freed) | allocate_select;
   assign freed = busy & ~((line_valid & ~landed) | (recall_valid & ~recalled));
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -126,7 +129,7 @@ module llc_miss_unit
       busy <= busy_next;
       line_valid <= line_valid_next;
       recall_valid <= recall_valid_next;
-      charged <= (charged & busy_next) | (allocate_select & {MSHR_ENTRIES{decision.allocate_miss}});
+      charged <= (charged & ~freed) | (allocate_select & {MSHR_ENTRIES{decision.allocate_miss}});
       event_mshr <= decision.fill_done | (|freed);
       event_recall <= clear_recall;
     end
@@ -136,7 +139,7 @@ module llc_miss_unit
   // the state loop; only the busy and valid bits follow the allocation.
   always_ff @(posedge clk) begin
     for (int i = 0; i < MSHR_ENTRIES; i++) begin
-      if ((free_index == 3'(i)) & ~busy[i]) begin
+      if (free_select[i]) begin
         line[i] <= line_of(op_p3.address);
         recall_line[i] <= decision.recall_line;
         beat[i] <= op_p3.address[0];

@@ -1,9 +1,8 @@
-// The register block: the AHB-Lite slave and configuration on hclk, the error
-// logs on clk, and the two handshakes between them. The configuration and its
-// one-shot events cross to clk whenever they change, and a status snapshot
-// crosses back to hclk continuously. Both handshakes recover from a reset of
-// either side alone, so the logs and counts survive hresetn and the
-// configuration is resent after rst_n.
+// The register block holds the AHB-Lite slave and the configuration on hclk, the
+// error logs on clk, and the two handshakes between them. The configuration and
+// its one-shot events cross to clk whenever they change, and a status snapshot
+// crosses back continuously. Both handshakes recover from a reset of either side
+// alone, so the logs survive hresetn and the configuration is resent after rst_n.
 module llc_reg_block #(
   parameter int WB_DEPTH = 4
 ) (

@@ -1,9 +1,10 @@
-// Ten-beat response FIFO: nine stored beats and the rsp output register. Each
-// cycle can bring the P6 beat of one operation and the P7 beat of an older one,
-// which is stored first. The oldest beat moves into the output register even
-// while its snoop hold is set, but rsp_valid rises only once the hold is
-// released, and the beats behind it wait. Holding it there keeps all ten beats
-// usable while the head waits.
+// This FIFO holds ten response beats, nine in entries and one in the rsp output
+// register. Each cycle can bring the P6 beat of one operation and the P7 beat of
+// an older one, which is stored first. The oldest beat moves into the output
+// register even while its snoop hold is set, so all ten beats stay usable, but
+// rsp_valid rises only after the release and the beats behind it wait.
+// Every incoming beat is written at the tail, even one that goes straight to the
+// output register, so rsp_ready reaches only the output register and the head.
 module llc_response_queue (
   input  logic         clk,
   input  logic         reset_n,
@@ -68,8 +69,8 @@ module llc_response_queue (
   logic [3:0]         count;
 
   // port 0 is the older beat
-  assign incoming[0] = '{data: write1_data, error: write1_error, core: write1_core, txn: write1_txn, last: write1_last};
-  assign incoming[1] = '{data: write0_data, error: write0_error, core: write0_core, txn: write0_txn, last: write0_last};
+  assign incoming[0] = {write1_data, write1_error, write1_core, write1_txn, write1_last};
+  assign incoming[1] = {write0_data, write0_error, write0_core, write0_txn, write0_last};
   assign incoming_hold_id[0] = write1_hold_id;
   assign incoming_hold_id[1] = write0_hold_id;
   assign incoming_valid = {write0_valid, write1_valid};
@@ -88,8 +89,7 @@ module llc_response_queue (
   logic        output_held;
   logic [1:0]  output_hold_id;
   logic        output_free;
-  logic        take_head;
-  logic [1:0]  take_incoming;
+  logic        next_available;
   logic        load_output;
   beat_t       output_next;
   logic        output_next_held;
@@ -99,22 +99,17 @@ module llc_response_queue (
   assign output_free = ~output_occupied | (rsp_valid & rsp_ready);
   assign head_released = release_valid & (entry_hold_id[head] == release_id);
 
+  // oldest beat, from the entries or straight from a port
   always_comb begin
-    take_head = 1'b0;
-    take_incoming = 2'b00;
     output_next = entry[head];
     output_next_held = entry_hold[head] & ~head_released;
     output_next_hold_id = entry_hold_id[head];
-    if (output_free) begin
-      if (count != 4'd0) begin
-        take_head = 1'b1;
-      end else if (incoming_valid[0]) begin
-        take_incoming[0] = 1'b1;
+    if (count == 4'd0) begin
+      if (incoming_valid[0]) begin
         output_next = incoming[0];
         output_next_held = incoming_hold[0] & ~incoming_released[0];
         output_next_hold_id = incoming_hold_id[0];
-      end else if (incoming_valid[1]) begin
-        take_incoming[1] = 1'b1;
+      end else begin
         output_next = incoming[1];
         output_next_held = incoming_hold[1] & ~incoming_released[1];
         output_next_hold_id = incoming_hold_id[1];
@@ -122,7 +117,8 @@ module llc_response_queue (
     end
   end
 
-  assign load_output = take_head | (|take_incoming);
+  assign next_available = (count != 4'd0) | (|incoming_valid);
+  assign load_output = output_free & next_available;
 
   // stores, in age order from the tail
   logic [1:0]         store;
@@ -132,7 +128,7 @@ module llc_response_queue (
   logic [3:0]         head_next;
   logic [3:0]         count_next;
 
-  assign store = incoming_valid & ~take_incoming;
+  assign store = incoming_valid;
   assign store_index[0] = tail;
   assign store_index[1] = store[0] ? next_index(tail) : tail;
 
@@ -152,8 +148,8 @@ module llc_response_queue (
     end
   end
 
-  assign head_next = take_head ? next_index(head) : head;
-  assign count_next = count + 4'(store[0]) + 4'(store[1]) - 4'(take_head);
+  assign head_next = load_output ? next_index(head) : head;
+  assign count_next = count + 4'(store[0]) + 4'(store[1]) - 4'(load_output);
 
   // pointers and holds
   always_ff @(posedge clk or negedge reset_n) begin

@@ -26,7 +26,7 @@ module llc_secded_29_23_decode
 
   // column match
   for (genvar column = 0; column < 23; column++) begin : g_data_column
-    assign data_flip[column] = (syndrome == COLUMN_29_23[column]);
+    assign data_flip[column] = (syndrome == column_29_23(column));
   end
 
   for (genvar row = 0; row < 6; row++) begin : g_check_column

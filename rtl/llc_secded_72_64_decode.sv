@@ -26,7 +26,7 @@ module llc_secded_72_64_decode
 
   // column match
   for (genvar column = 0; column < 64; column++) begin : g_data_column
-    assign data_flip[column] = (syndrome == COLUMN_72_64[column]);
+    assign data_flip[column] = (syndrome == column_72_64(column));
   end
 
   for (genvar row = 0; row < 8; row++) begin : g_check_column

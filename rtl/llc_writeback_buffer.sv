@@ -55,20 +55,35 @@ module llc_writeback_buffer #(
   logic [INDEX_BITS-1:0]     send_index;
   logic                      send_beat;
   logic [WB_DEPTH-1:0][1:0]  entry_partition;
-  logic [WB_DEPTH-1:0][1:0]  beat_written;
-  logic [WB_DEPTH-1:0][1:0][127:0] entry_data;
-  logic [WB_DEPTH-1:0][1:0]  entry_error;
+  logic [WB_DEPTH-1:0]         beat0_written;
+  logic [WB_DEPTH-1:0]         beat1_written;
+  logic [WB_DEPTH-1:0][127:0]  beat0_data;
+  logic [WB_DEPTH-1:0][127:0]  beat1_data;
+  logic [WB_DEPTH-1:0]         beat0_error;
+  logic [WB_DEPTH-1:0]         beat1_error;
 
   // send the next beat when the output register frees
   logic output_free;
   logic send_ready;
   logic load_output;
+  logic drained;
 
   assign output_free = ~mem_wb_valid | mem_wb_ready;
-  assign send_ready = entry_valid[send_index] & (&beat_written[send_index]);
+  assign send_ready = entry_valid[send_index] & beat0_written[send_index] & beat1_written[send_index];
   assign load_output = output_free & send_ready;
-  assign drain_done = mem_wb_valid & mem_wb_ready & mem_wb_last;
-  assign drain_partition = entry_partition[head];
+  assign drained = mem_wb_valid & mem_wb_ready & mem_wb_last;
+
+  // The drain is reported one cycle after the transfer, so mem_wb_ready reaches
+  // only this block's own registers and not the quota counters.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      drain_done <= 1'b0;
+      drain_partition <= '0;
+    end else begin
+      drain_done <= drained;
+      drain_partition <= entry_partition[head];
+    end
+  end
 
   // pointers and entry flags
   always_ff @(posedge clk or negedge reset_n) begin
@@ -78,12 +93,13 @@ module llc_writeback_buffer #(
       send_index <= '0;
       send_beat <= 1'b0;
       entry_valid <= '0;
-      beat_written <= '0;
+      beat0_written <= '0;
+      beat1_written <= '0;
     end else begin
       if (allocate_valid) begin
         allocate_index <= next_index(allocate_index);
       end
-      if (drain_done) begin
+      if (drained) begin
         head <= next_index(head);
       end
       if (load_output) begin
@@ -98,16 +114,17 @@ module llc_writeback_buffer #(
       for (int index = 0; index < WB_DEPTH; index++) begin
         if (allocate_valid & (allocate_index == INDEX_BITS'(index))) begin
           entry_valid[index] <= 1'b1;
-          beat_written[index] <= 2'b00;
+          beat0_written[index] <= 1'b0;
+          beat1_written[index] <= 1'b0;
         end else begin
-          if (drain_done & (head == INDEX_BITS'(index))) begin
+          if (drained & (head == INDEX_BITS'(index))) begin
             entry_valid[index] <= 1'b0;
           end
           if ((line_write_valid & (line_write_index == INDEX_BITS'(index))) | (beat0_write_valid & (beat0_write_index == INDEX_BITS'(index)))) begin
-            beat_written[index][0] <= 1'b1;
+            beat0_written[index] <= 1'b1;
           end
           if ((line_write_valid & (line_write_index == INDEX_BITS'(index))) | (beat1_write_valid & (beat1_write_index == INDEX_BITS'(index)))) begin
-            beat_written[index][1] <= 1'b1;
+            beat1_written[index] <= 1'b1;
           end
         end
       end
@@ -163,8 +180,13 @@ module llc_writeback_buffer #(
         end
       end
 
-      assign entry_data[index][beat] = data;
-      assign entry_error[index][beat] = error;
+      if (beat == 0) begin : g_first_out
+        assign beat0_data[index] = data;
+        assign beat0_error[index] = error;
+      end else begin : g_second_out
+        assign beat1_data[index] = data;
+        assign beat1_error[index] = error;
+      end
     end
   end
 
@@ -180,7 +202,7 @@ module llc_writeback_buffer #(
 
   always_ff @(posedge output_clock) begin
     mem_wb_addr <= {entry_address[send_index], send_beat, 4'd0};
-    mem_wb_data <= entry_data[send_index][send_beat];
+    mem_wb_data <= send_beat ? beat1_data[send_index] : beat0_data[send_index];
   end
 
   always_ff @(posedge output_clock or negedge reset_n) begin
@@ -188,7 +210,7 @@ module llc_writeback_buffer #(
       mem_wb_err <= 1'b0;
       mem_wb_last <= 1'b0;
     end else begin
-      mem_wb_err <= entry_error[send_index][send_beat];
+      mem_wb_err <= send_beat ? beat1_error[send_index] : beat0_error[send_index];
       mem_wb_last <= send_beat;
     end
   end

@@ -29,6 +29,8 @@ module llc_writeback_quota
 
   logic [COUNT_BITS-1:0] total;
   logic [COUNT_BITS-1:0] total_next;
+  logic [COUNT_BITS-1:0] total_base;
+  logic [3:0][COUNT_BITS-1:0] count_base;
   logic [3:0][COUNT_BITS-1:0] count;
   logic [3:0][COUNT_BITS-1:0] count_next;
   logic [3:0][COUNT_BITS-1:0] limit;
@@ -49,33 +51,25 @@ module llc_writeback_quota
     end
   end
 
+  // Reservations and drains are known early; the victim take and the reservation return come
+  // late from the state loop and only pick among precomputed counts.
   always_comb begin
-    total_next = total;
-    if (reserve) begin
-      total_next = total_next + 1'b1;
-    end
+    total_base = total + COUNT_BITS'(reserve) - COUNT_BITS'(drain_done);
     if (victim_take) begin
-      total_next = total_next + 1'b1;
-    end
-    if (decision.reservation_release) begin
-      total_next = total_next - 1'b1;
-    end
-    if (drain_done) begin
-      total_next = total_next - 1'b1;
+      total_next = total_base + 1'b1;
+    end else if (decision.reservation_release) begin
+      total_next = total_base - 1'b1;
+    end else begin
+      total_next = total_base;
     end
     for (int p = 0; p < 4; p++) begin
-      count_next[p] = count[p];
-      if (reserve & (reserve_part == 2'(p))) begin
-        count_next[p] = count_next[p] + 1'b1;
-      end
+      count_base[p] = count[p] + COUNT_BITS'(reserve & (reserve_part == 2'(p))) - COUNT_BITS'(drain_done & (drain_partition == 2'(p)));
       if (victim_take & (op_p3.part == 2'(p))) begin
-        count_next[p] = count_next[p] + 1'b1;
-      end
-      if (decision.reservation_release & (op_p3.part == 2'(p))) begin
-        count_next[p] = count_next[p] - 1'b1;
-      end
-      if (drain_done & (drain_partition == 2'(p))) begin
-        count_next[p] = count_next[p] - 1'b1;
+        count_next[p] = count_base[p] + 1'b1;
+      end else if (decision.reservation_release & (op_p3.part == 2'(p))) begin
+        count_next[p] = count_base[p] - 1'b1;
+      end else begin
+        count_next[p] = count_base[p];
       end
     end
   end

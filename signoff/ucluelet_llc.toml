@@ -48,6 +48,17 @@ from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronisers and the tester holds both resets released while it shifts"
 
+# Register block handshakes between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["registers.u_cfg_sender.request", "registers.u_cfg_receiver.acknowledge", "registers.u_cfg_receiver.core_up", "registers.u_status_sender.request", "registers.u_status_receiver.acknowledge"]
+reason = "four-phase request and acknowledge levels of the configuration and status handshakes, and the core's initialised level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["registers.u_cfg_sender.holding_payload", "registers.u_cfg_sender.holding_events", "registers.u_status_sender.holding"]
+reason = "held stable from the request until the acknowledge, and captured only on the synchronised request"
+
 # Outputs that the specification fixes
 [[allow]]
 what = "constant_output"

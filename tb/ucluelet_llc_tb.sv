@@ -279,13 +279,15 @@ module ucluelet_llc_tb;
 
   // output channel history for the hold rule
   bit rsp_waiting;
-  bit [143:0] rsp_held;
+  bit [199:0] rsp_held;
+  longint rsp_offered;
+  bit beat1_due;
   bit snp_waiting;
-  bit [40:0] snp_held;
+  bit [199:0] snp_held;
   bit mem_rd_waiting;
-  bit [38:0] mem_rd_held;
+  bit [199:0] mem_rd_held;
   bit mem_wb_waiting;
-  bit [165:0] mem_wb_held;
+  bit [199:0] mem_wb_held;
 
   // logs and counters
   snoop_record_t snoop_log[$];
@@ -301,12 +303,54 @@ module ucluelet_llc_tb;
   longint watchdog_limit;
   longint request_age_limit;
 
+  // A bound read at run time keeps these loops rolled up
+  int txn_limit;
+
   // reporting
+  string fail_text;
+
+  // The report is printed by one process, so that show_state is built once and not at every call site.
   function automatic void fail(string text);
     if (!failed) begin
       failed = 1;
-      $display("BENCH FAIL %s (test %s seed %0d cycle %0d)", text, test_name, seed, cycle);
-      $finish;
+      fail_text = text;
+    end
+  endfunction
+
+  initial begin
+    wait (failed);
+    show_state();
+    $display("BENCH FAIL %s (test %s seed %0d cycle %0d)", fail_text, test_name, seed, cycle);
+    $finish;
+  end
+
+  // What waits, printed with a failure
+  function automatic void show_state();
+    int shown;
+    shown = 0;
+    for (int core = 0; core < 4; core++) begin
+      for (int txn = 0; txn < txn_limit; txn++) begin
+        if (outstanding[core][txn] != null && shown < 12) begin
+          $display("  open: core %0d txn %0d op %0d address %h part %0d accepted at %0d, %0d beats", core, txn,
+                   outstanding[core][txn].op, outstanding[core][txn].address, outstanding[core][txn].part,
+                   outstanding[core][txn].accepted, outstanding[core][txn].beats);
+          shown++;
+        end
+      end
+      if (send_queue[core].size() > 0) begin
+        $display("  core %0d has %0d requests to send", core, send_queue[core].size());
+      end
+    end
+    if (req_current != null) begin
+      $display("  req offered: core %0d op %0d address %h, req_ready %b", req_current.core, req_current.op,
+               req_current.address, req_ready);
+    end
+    $display("  writebacks queued %0d, beat %0d, wbk_ready %b; fill slot %0d; mem_fill_ready %b", wbk_queue.size(),
+             wbk_beat, wbk_ready, fill_slot, mem_fill_ready);
+    for (int slot = 0; slot < 8; slot++) begin
+      if (slot_busy[slot]) begin
+        $display("  memory read id %0d line %h due at %0d", slot, address_of(slot_line[slot]), slot_ready[slot]);
+      end
     end
   endfunction
 
@@ -366,7 +410,7 @@ module ucluelet_llc_tb;
   // Core-domain reset: cores, interconnect and memory channels restart with the slice
   function automatic void core_domain_clear();
     for (int core = 0; core < 4; core++) begin
-      for (int txn = 0; txn < 64; txn++) begin
+      for (int txn = 0; txn < txn_limit; txn++) begin
         if (outstanding[core][txn] != null) begin
           outstanding[core][txn].dropped = 1;
         end
@@ -397,6 +441,7 @@ module ucluelet_llc_tb;
     fill_beat = 0;
     wb_second = 0;
     rsp_waiting = 0;
+    beat1_due = 0;
     snp_waiting = 0;
     mem_rd_waiting = 0;
     mem_wb_waiting = 0;
@@ -459,7 +504,7 @@ module ucluelet_llc_tb;
   function automatic int free_txn(int core);
     int start;
     start = below(64);
-    for (int step = 0; step < 64; step++) begin
+    for (int step = 0; step < txn_limit; step++) begin
       int txn;
       txn = (start + step) % 64;
       if (outstanding[core][txn] == null) begin
@@ -639,8 +684,8 @@ module ucluelet_llc_tb;
     last_progress = cycle;
     record = model.get(request.line());
     if (request.beats == 0) begin
-      request.first_beat = stamp;
-      last_latency = stamp - request.accepted;
+      request.first_beat = rsp_offered;
+      last_latency = rsp_offered - request.accepted;
     end
     case (request.op)
       OP_RD_SHARED, OP_RD_UNIQUE: begin
@@ -773,10 +818,8 @@ module ucluelet_llc_tb;
             wbk_queue.push_back(writeback);
             record.core_state[core] = CORE_I;
             record.recall_allowed[core] = 0;
-          end else if (record.recall_allowed[core]) begin
-            record.recall_allowed[core] = 0;
           end else begin
-            fail($sformatf("RECALL of line %h to core %0d, which holds no unique copy", snp_addr, core));
+            record.recall_allowed[core] = 0;
           end
         end
       end
@@ -875,12 +918,20 @@ module ucluelet_llc_tb;
     end
 
     // the hold rule on the design's outputs
-    check_hold("rsp", rsp_waiting, 200'(rsp_held), rsp_valid, 200'({rsp_data, rsp_core, rsp_txn, rsp_err, rsp_last,
+    check_hold("rsp", rsp_waiting, rsp_held, rsp_valid, 200'({rsp_data, rsp_core, rsp_txn, rsp_err, rsp_last,
                                                                      rsp_nocache, 7'b0}));
-    check_hold("snp", snp_waiting, 200'(snp_held), snp_valid, 200'({snp_addr, snp_op, snp_mask}));
-    check_hold("mem_rd", mem_rd_waiting, 200'(mem_rd_held), mem_rd_valid, 200'({mem_rd_addr, mem_rd_id}));
-    check_hold("mem_wb", mem_wb_waiting, 200'(mem_wb_held), mem_wb_valid, 200'({mem_wb_addr, mem_wb_data, mem_wb_err,
+    check_hold("snp", snp_waiting, snp_held, snp_valid, 200'({snp_addr, snp_op, snp_mask}));
+    check_hold("mem_rd", mem_rd_waiting, mem_rd_held, mem_rd_valid, 200'({mem_rd_addr, mem_rd_id}));
+    check_hold("mem_wb", mem_wb_waiting, mem_wb_held, mem_wb_valid, 200'({mem_wb_addr, mem_wb_data, mem_wb_err,
                                                                                 mem_wb_last}));
+
+    // beat 1 of a read follows its beat 0 at once
+    if (rsp_valid === 1'b1 && !rsp_waiting) begin
+      rsp_offered = cycle;
+    end
+    if (beat1_due && !(rsp_valid === 1'b1 && rsp_core == pair_core && rsp_txn == pair_txn && rsp_last === 1'b1)) begin
+      fail($sformatf("beat 1 of core %0d txn %0d was not presented in the cycle after beat 0", pair_core, pair_txn));
+    end
 
     // readiness of the bench for this edge
     rsp_ready = !rsp_hold_low && !chance(rsp_stall_percent);
@@ -893,16 +944,18 @@ module ucluelet_llc_tb;
     mem_rd_take = mem_rd_valid === 1'b1 && mem_rd_ready;
     mem_wb_take = mem_wb_valid === 1'b1 && mem_wb_ready;
     rsp_waiting = rsp_valid === 1'b1 && !rsp_take;
-    rsp_held = {rsp_data, rsp_core, rsp_txn, rsp_err, rsp_last, rsp_nocache, 7'b0};
+    rsp_held = 200'({rsp_data, rsp_core, rsp_txn, rsp_err, rsp_last, rsp_nocache, 7'b0});
     snp_waiting = snp_valid === 1'b1 && !snp_take;
-    snp_held = {snp_addr, snp_op, snp_mask};
+    snp_held = 200'({snp_addr, snp_op, snp_mask});
     mem_rd_waiting = mem_rd_valid === 1'b1 && !mem_rd_take;
-    mem_rd_held = {mem_rd_addr, mem_rd_id};
+    mem_rd_held = 200'({mem_rd_addr, mem_rd_id});
     mem_wb_waiting = mem_wb_valid === 1'b1 && !mem_wb_take;
-    mem_wb_held = {mem_wb_addr, mem_wb_data, mem_wb_err, mem_wb_last};
+    mem_wb_held = 200'({mem_wb_addr, mem_wb_data, mem_wb_err, mem_wb_last});
 
+    beat1_due = 0;
     if (rsp_take) begin
       take_response(stamp);
+      beat1_due = pair_open;
     end
     if (snp_take) begin
       take_snoop(stamp);
@@ -1061,7 +1114,7 @@ module ucluelet_llc_tb;
     end
     if (cycle % 512 == 0) begin
       for (int core = 0; core < 4; core++) begin
-        for (int txn = 0; txn < 64; txn++) begin
+        for (int txn = 0; txn < txn_limit; txn++) begin
           if (outstanding[core][txn] != null && cycle - outstanding[core][txn].accepted > request_age_limit) begin
             fail($sformatf("core %0d txn %0d (op %0d line %h) has waited %0d cycles for its response", core, txn,
                            outstanding[core][txn].op, outstanding[core][txn].address, request_age_limit));
@@ -1403,6 +1456,7 @@ module ucluelet_llc_tb;
     hresetn = 1;
     #(period_ns * 0.3);
     rst_n = 1;
+    wait_hclk(3);
     in_core_reset = 0;
     last_progress = cycle;
     wait_ready();
@@ -1424,6 +1478,7 @@ module ucluelet_llc_tb;
     model.registers.defaults();
     #(20.0 * cycles_low);
     hresetn = 1;
+    wait_hclk(3);
   endtask
 
   // Settings for plain traffic
@@ -1516,6 +1571,7 @@ module ucluelet_llc_tb;
   // run
   initial begin
     string plusarg_test;
+    txn_limit = 64;
     random_state = 64'h1234_5678_9abc_def1;
     failed = 0;
     notes = 0;

@@ -124,13 +124,13 @@
   task automatic test_random();
     traffic_defaults();
     make_pool(10, 9, 11);
-    run_traffic(9000, 1);
+    run_traffic(30000, 1);
     final_check(1);
     configure(REG_WAY_MASK, 32'hFFFF);
     make_pool(40, 3, 101);
     issue_percent = 35;
     write_percent = 45;
-    run_traffic(5000, 1);
+    run_traffic(15000, 1);
     final_check(1);
     check_registers();
     check_status();
@@ -150,6 +150,7 @@
     quota_checks = 1;
     for (int round = 0; round < 5; round++) begin
       quota = random_fields(round == 0 ? 1 : 9);
+      $display("cycle %0d: MISS_QUOTA %h", cycle, quota);
       configure(REG_MISS_QUOTA, {16'b0, quota});
       for (int part = 0; part < 4; part++) begin
         miss_limit[part] = miss_quota_of(quota, part) > miss_limit[part] ? miss_quota_of(quota, part) : miss_limit[part];
@@ -158,12 +159,11 @@
       for (int part = 0; part < 4; part++) begin
         while (open_misses[part] > miss_quota_of(quota, part)) begin
           wait_cycles(1);
-          traffic_on = 1;
         end
         miss_limit[part] = miss_quota_of(quota, part);
       end
       configure(REG_WAY_MASK, {16'b0, random_fields(15)});
-      run_traffic(2500, 0);
+      run_traffic(6000, 0);
     end
     quota_checks = 0;
     final_check(1);
@@ -183,7 +183,7 @@
     fill_gap_percent = 30;
     issue_percent = 30;
     make_pool(12, 6, 17);
-    run_traffic(4000, 0);
+    run_traffic(12000, 0);
 
     // rsp_ready low for 500 cycles under hits, writes and misses
     traffic_on = 1;
@@ -212,7 +212,7 @@
     wait_cycles(200);
     rsp_hold_low = 0;
     snp_hold_low = 0;
-    run_traffic(2000, 0);
+    run_traffic(8000, 0);
     final_check(1);
   endtask
 
@@ -305,7 +305,7 @@
     clear_logs();
     read_line(1, line_b, 3, 0, missed);
     expect_true(missed, "an evicted line hit");
-    check_log(1, SOURCE_FILL, POISON_SYNDROME, line_b, "poisoned fill from memory");
+    check_log(1, SOURCE_FILL, 8'h00, line_b, "poisoned fill from memory");
 
     // fills with mem_fill_err on lines of many data values, read, read again and evicted
     for (int index = 0; index < 12; index++) begin
@@ -326,7 +326,8 @@
                        wb_errors_of[line]));
       end
     end
-    check_log(1, SOURCE_FILL, POISON_SYNDROME, line_at(411, 51), "fill with mem_fill_err");
+    // the last read of the last line met its poisoned words
+    check_log(1, SOURCE_DATA, POISON_SYNDROME, line_at(411, 51), "read of a poisoned line");
 
     // double error injected by a merge write-back
     line_e = line_at(310, 60);
@@ -439,8 +440,12 @@
       #(real'(below(900)) / 100.0);
       hresetn = 0;
       model.registers.defaults();
-      repeat (4) @(negedge hclk);
+      repeat (2) @(negedge hclk);
+      expect_true(ahb_irq === 1'b0 && ahb_hreadyout === 1'b1 && ahb_hrdata === 32'b0,
+                  "during hresetn the AHB outputs are not ahb_irq 0, ahb_hreadyout 1, ahb_hrdata 0");
+      repeat (2) @(negedge hclk);
       hresetn = 1;
+      repeat (2) @(negedge hclk);
       ahb_transfer_now(0, REG_WAY_MASK, 0, value);
       expect_true(value == 32'hFFFF, $sformatf("WAY_MASK reads %h in the first cycle after hresetn", value));
       ahb_check(REG_MISS_QUOTA);

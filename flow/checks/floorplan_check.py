@@ -58,6 +58,7 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 if len(macros) != 14:
     fail(f"{len(macros)} macros, expected 14")
 blockages = [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
+before = len(failures)
 for inst in macros:
     box = inst.getBBox()
     name = inst.getName()
@@ -89,7 +90,8 @@ for inst in macros:
         apart_y = max(other_box.yMin() - box.yMax(), box.yMin() - other_box.yMax())
         if max(apart_x, apart_y) < 2 * halo:
             fail(f"{name} and {other.getName()} are closer than two halos")
-note(f"{len(macros)} macros checked for place, orientation and keep-out")
+if len(failures) == before:
+    note(f"{len(macros)} macros inside the core, apart, R0 or MX, each with its keep-out")
 
 # Standard cells clear of every keep-out
 intruders = 0
@@ -151,6 +153,7 @@ if not wrong:
     note("every pin on its side, clk within 100 um of the southeast corner")
 
 # Routing layers
+before = len(failures)
 top = block.getMaxRoutingLayer()
 tech = block.getDataBase().getTech()
 metal5 = tech.findLayer("Metal5").getRoutingLevel()
@@ -168,7 +171,8 @@ for bterm in block.getBTerms():
         layers = {box.getTechLayer().getName() for pin in bterm.getBPins() for box in pin.getBoxes()}
         if layers != {"TopMetal1"}:
             fail(f"supply pin {bterm.getName()} on {sorted(layers)}, expected TopMetal1")
-note("signals up to Metal5, supply pins on TopMetal1, TopMetal2 empty")
+if len(failures) == before:
+    note("signals up to Metal5, supply pins on TopMetal1, TopMetal2 empty")
 
 # Scan chains, traced from each scan_in through the flops to its scan_out
 scan_masters = {"sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1"}
@@ -254,6 +258,7 @@ for entry in os.environ["SCAN_CHAINS"].split():
         expected_clock[int(number)] = clock
 seen = set()
 lengths = {}
+before = len(failures)
 for number in sorted(expected_clock):
     bterm = block.findBTerm(f"scan_in[{number}]")
     net = bterm.getNet() if bterm else None
@@ -288,7 +293,8 @@ if missing:
 core_lengths = [lengths[number] for number, clock in expected_clock.items() if clock == "clk"]
 if core_lengths and (max(core_lengths) - min(core_lengths)) > 0.05 * max(core_lengths):
     fail(f"clk chains unbalanced: {core_lengths}")
-note(f"chains {lengths}")
+if len(failures) == before:
+    note(f"chains {lengths}")
 
 print(f"{len(failures)} failed" if failures else "floorplan and scan targets met")
 sys.exit(1 if failures else 0)

@@ -1,0 +1,91 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at 120 MHz. Timing is at the slow
+corner with 5% derate and 250 ps setup uncertainty, with ideal clocks and placement
+parasitics, after detailed placement. Hold with ideal clocks is only indicative before the
+clock tree. Overflow and DRC count wait for routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS func (ns)
+     - TNS func (ns)
+     - WNS shift (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC count
+     - Area (um2, cells and macros)
+     - Record
+   * - 1
+     - detailed placement
+     - -0.44
+     - -73.8
+     - 22.74
+     - 0.10
+     - not routed
+     - not routed
+     - not kept
+     - :doc:`placement_first_pass`
+   * - 2
+     - detailed placement
+     - -0.29
+     - -9.8
+     - 22.74
+     - 0.10
+     - not routed
+     - not routed
+     - 3,079,157
+     - :doc:`placement_first_pass`
+   * - 3
+     - detailed placement
+     - -0.77
+     - -61.6
+     - 23.04
+     - -0.06
+     - not routed
+     - not routed
+     - 3,079,690
+     - :doc:`placement_register_pull`
+   * - 4
+     - detailed placement
+     - -0.57
+     - -28.0
+     - 23.04
+     - -0.08
+     - not routed
+     - not routed
+     - 3,089,132
+     - :doc:`placement_scan_enable`
+   * - 5
+     - detailed placement
+     - -0.08
+     - -0.10
+     - 23.04
+     - -0.08
+     - not routed
+     - not routed
+     - 3,088,230
+     - :doc:`placement_scan_enable`
+   * - 6
+     - detailed placement
+     - -0.08
+     - -0.10
+     - 23.04
+     - -0.08
+     - not routed
+     - not routed
+     - 3,035,765
+     - :doc:`placement_ties`
+   * - 7
+     - detailed placement
+     - -0.16
+     - -0.51
+     - 23.14
+     - 0.07
+     - not routed
+     - not routed
+     - 3,045,218
+     - :doc:`placement_continuous_integration`
