@@ -98,7 +98,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings/common.mk",
     "sdc": [
       "flow/constraints/func.sdc"
     ]

@@ -12,7 +12,7 @@ CTS_ROOT_BUFFER = sg13g2_buf_16
 CLOCK_GATES = sg13g2_slgcp_1
 CTS_GATE_GROUP = 4
 CTS_GATE_SPAN = 40
-MACRO_LEAD = 0.1
+MACRO_LEAD = 0.15
 MACRO_CLOCK_BUFFER = sg13g2_buf_2
 
 # Repair after the tree, in ns

@@ -35,7 +35,7 @@ package llc_ref_pkg;
   localparam int SOURCE_FILL = 2;
 
   // sizes
-  localparam int WB_DEPTH = 4;
+  localparam int WB_DEPTH = 2;
   localparam int MSHRS = 8;
   localparam int SETS = 256;
   localparam int WAYS = 4;

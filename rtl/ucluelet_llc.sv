@@ -2,7 +2,7 @@
 module ucluelet_llc
   import llc_pkg::*;
 #(
-  parameter int WB_DEPTH = 4
+  parameter int WB_DEPTH = 2
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -151,10 +151,10 @@
     for (int round = 0; round < 5; round++) begin
       quota = random_fields(round == 0 ? 1 : 9);
       $display("cycle %0d: MISS_QUOTA %h", cycle, quota);
-      configure(REG_MISS_QUOTA, {16'b0, quota});
       for (int part = 0; part < 4; part++) begin
         miss_limit[part] = miss_quota_of(quota, part) > miss_limit[part] ? miss_quota_of(quota, part) : miss_limit[part];
       end
+      configure(REG_MISS_QUOTA, {16'b0, quota});
       wait_cycles(300);
       for (int part = 0; part < 4; part++) begin
         while (open_misses[part] > miss_quota_of(quota, part)) begin
