@@ -1,7 +1,7 @@
 First clock tree of the full design
 ===================================
 
-Run 8 built the clk and hclk trees on the placed database of run 7 and repaired setup and
+Run 8 built the clk and hclk trees on the placed database of run 4 and repaired setup and
 hold at the slow and fast corners. All figures here use placement parasitics, so they are
 estimates until the routed design is extracted.
 

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow on the full design at 120 MHz. Timing is at the slow
 corner with 5% derate and 250 ps setup uncertainty, with ideal clocks and placement
 parasitics, after detailed placement. Hold with ideal clocks is only indicative before the
-clock tree. Overflow and DRC count wait for routing.
+clock tree. Overflow and DRC count wait for routing. From the clock tree on, clocks are
+propagated, and hold is the worse of the slow and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +90,13 @@ clock tree. Overflow and DRC count wait for routing.
      - not routed
      - 3,045,218
      - :doc:`placement_continuous_integration`
+   * - 8
+     - global route
+     - -0.39 (after the tree)
+     - -18.8 (after the tree)
+     - not run
+     - 0.03 (fast, after the tree)
+     - 1,202
+     - not reached
+     - 3,263,199
+     - :doc:`clock_tree_first_pass`, :doc:`route_first_pass`

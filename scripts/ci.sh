@@ -20,7 +20,7 @@ step() {
 }
 
 # Lock, design description and testbench by the sign-off command
-step function signoff run signoff/ucluelet_llc.toml --only lock,design,bench --out build/signoff/function
+step function signoff run signoff/ucluelet_llc.toml --only lock,design,bench,mutants --out build/signoff/function
 
 # Flow through global placement, early sign-off and the floorplan and scan targets
 step flow bash flow/ci.sh

@@ -407,7 +407,7 @@ module ucluelet_llc_tb;
     return 0;
   endfunction
 
-  // Core-domain reset: cores, interconnect and memory channels restart with the slice
+  // Core-domain reset, after which cores, interconnect and memory channels restart with the slice
   function automatic void core_domain_clear();
     for (int core = 0; core < 4; core++) begin
       for (int txn = 0; txn < txn_limit; txn++) begin
@@ -896,7 +896,7 @@ module ucluelet_llc_tb;
     end
   endfunction
 
-  // The hold rule: an offer not taken stays, with the same payload
+  // An offer not taken stays, with the same payload
   function automatic void check_hold(string name, bit waiting, bit [199:0] held, bit valid, bit [199:0] payload);
     if (waiting && (!valid || held != payload)) begin
       fail($sformatf("%s dropped or changed an offer that was not taken", name));
@@ -1135,7 +1135,7 @@ module ucluelet_llc_tb;
     end
   end
 
-  // Falling rst_n: every core-domain agent restarts
+  // Every core-domain agent restarts when rst_n falls
   always @(negedge rst_n) begin
     if (model != null) begin
       in_core_reset = 1;

@@ -37,7 +37,7 @@
     return count;
   endfunction
 
-  // Read two lines of a fresh set by one partition, then the first again: it misses when the mask is one way
+  // Two lines of a fresh set and the first again, which misses when the mask has one way
   task automatic probe_mask(int part, int set, bit expect_one_way, string where);
     line_t first;
     line_t second;
@@ -53,7 +53,7 @@
     end
   endtask
 
-  // workload: read-hit latency and throughput, then mixed traffic for activity
+  // Read-hit latency and throughput, then mixed traffic for activity
   task automatic test_workload();
     bench_request request;
     longint window_start;
@@ -120,7 +120,7 @@
     check_registers();
   endtask
 
-  // random: mixed traffic over a crowded pool with the configuration moving
+  // Mixed traffic over a crowded pool with the configuration moving
   task automatic test_random();
     traffic_defaults();
     make_pool(10, 9, 11);
@@ -136,7 +136,7 @@
     check_status();
   endtask
 
-  // partitions: each line belongs to one partition, and miss quotas hold under traffic
+  // Each line belongs to one partition, and miss quotas hold under traffic
   task automatic test_partitions();
     bit [15:0] quota;
     traffic_defaults();
@@ -527,7 +527,7 @@
     check_status();
   endtask
 
-  // Design-review cases of the pipeline: R1, R3, R4, R6 and the second review's merge and compare cases
+  // Design-review cases of the pipeline
   task automatic test_review_pipeline();
     bench_request request;
     bench_request list[$];
@@ -540,7 +540,7 @@
     latency_min = 30;
     latency_max = 30;
 
-    // R1: same line and same set at spacings 1, 2 and 3
+    // R1, same line and same set at spacings 1, 2 and 3
     for (int spacing = 1; spacing <= 3; spacing++) begin
       line_t same;
       line_t other;
@@ -572,7 +572,7 @@
                   $sformatf("R1 spacing %0d: no RECALL to core 1 for the read of its unique line", spacing));
     end
 
-    // R3: two misses to one set before the first fill, then a WRITE from a third core
+    // R3, two misses to one set before the first fill, then a WRITE from a third core
     line_x = line_at(530, 100);
     line_y = line_at(531, 100);
     latency_min = 80;
@@ -590,7 +590,7 @@
     read_line(3, line_y, 1, 0, missed);
     expect_true(!missed, "R3: the second line of the set was lost");
 
-    // R4: byte writes back to back to one beat, from one core and from two, then reads
+    // R4, byte writes back to back to one beat, from one core and from two, then reads
     latency_min = 30;
     latency_max = 30;
     for (int variant = 0; variant < 2; variant++) begin
@@ -613,7 +613,7 @@
       read_line(1, line, 0, 0, missed);
     end
 
-    // R6: five requests on one open miss
+    // R6, five requests on one open miss
     line_x = line_at(550, 120);
     latency_min = 150;
     latency_max = 150;
@@ -628,7 +628,7 @@
     quiesce();
     expect_true(read_count(line_x) == 1, "R6: five requests on one miss read memory more than once");
 
-    // R6: four cores on one missing line while another partition keeps hitting
+    // R6, four cores on one missing line while another partition keeps hitting
     for (int set = 0; set < 8; set++) begin
       read_line(set % 4, line_at(560, 130 + set), 1, 0, missed);
     end
@@ -649,7 +649,7 @@
     foreach (list[index]) wait_request(list[index]);
     quiesce();
 
-    // R6: quotas at 1 under traffic
+    // R6, quotas at 1 under traffic
     latency_min = 10;
     latency_max = 80;
     configure(REG_MISS_QUOTA, 32'h1111);
@@ -661,7 +661,7 @@
     configure(REG_MISS_QUOTA, 32'h8888);
     configure(REG_WB_QUOTA, 32'h4444);
 
-    // second review 1: a line with a merge in flight is no victim
+    // a line with a merge in flight is no victim
     configure(REG_WAY_MASK, 32'hFFF1);
     latency_min = 30;
     latency_max = 30;
@@ -677,10 +677,10 @@
       foreach (list[index]) wait_request(list[index]);
       quiesce();
       read_line(0, line_x, 1, 0, missed);
-      expect_true(missed, "second review 1: the line in the partition's only way was not evicted");
+      expect_true(missed, "the line in the partition's only way was not evicted");
     end
 
-    // second review 3: a read of a dirty victim issued right behind the miss that evicts it
+    // a read of a dirty victim issued right behind the miss that evicts it
     for (int spacing = 1; spacing <= 3; spacing++) begin
       line_x = line_at(600 + spacing, 170 + spacing);
       line_y = line_at(610 + spacing, 170 + spacing);
@@ -697,7 +697,7 @@
       quiesce();
     end
 
-    // second review 3: a request whose miss is filled while it crosses P1 to P3
+    // a request whose miss is filled while it crosses P1 to P3
     latency_min = 40;
     latency_max = 40;
     request_age_limit = 3000;
@@ -715,7 +715,7 @@
     final_check(1);
   endtask
 
-  // Design-review cases of coherence: snoop order and completion, clean writebacks, R8 and R9
+  // Design-review cases of coherence
   task automatic test_review_coherence();
     bench_request request;
     bench_request list[$];
@@ -729,7 +729,7 @@
     latency_min = 20;
     latency_max = 20;
 
-    // second review 2: a hit waiting in the response queue, then another core's RD_UNIQUE
+    // a hit waiting in the response queue, then another core's RD_UNIQUE
     for (int variant = 0; variant < 4; variant++) begin
       line_x = line_at(700 + variant, 190 + variant);
       read_line(0, line_x, 0, variant[0], missed);
@@ -753,7 +753,7 @@
       quiesce();
     end
 
-    // INVALIDATE completion: snp held, the RD_UNIQUE answer must wait for it
+    // INVALIDATE completion, with snp held the RD_UNIQUE answer waits
     line_x = line_at(710, 200);
     read_line(0, line_x, 0, 0, missed);
     read_line(1, line_x, 0, 0, missed);
@@ -765,7 +765,7 @@
     wait_request(request);
     quiesce();
 
-    // second review 4: a clean writeback keeps the line dirty
+    // a clean writeback keeps the line dirty
     configure(REG_WAY_MASK, 32'h1FFF);
     line_x = line_at(720, 210);
     read_line(0, line_x, 3, 0, missed);
@@ -775,9 +775,9 @@
     quiesce();
     evict_way0(210);
     quiesce();
-    expect_true(wb_count(line_x) == 1, "second review 4: a dirty line given back clean was not written to memory on eviction");
+    expect_true(wb_count(line_x) == 1, "a dirty line given back clean was not written to memory on eviction");
     read_line(3, line_x, 3, 0, missed);
-    expect_true(missed, "second review 4: the evicted line hit");
+    expect_true(missed, "the evicted line hit");
 
     // a recalled unique line with local stores reaches memory
     line_v = line_at(730, 211);

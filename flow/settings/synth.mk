@@ -7,4 +7,4 @@ TIE_HIGH = sg13g2_tiehi L_HI
 TIE_LOW = sg13g2_tielo L_LO
 
 # Writeback buffer depth, 2 to 6
-WB_DEPTH = 4
+WB_DEPTH = 2
