@@ -133,7 +133,9 @@ foreach corner {slow fast} {
 report_tns -digits 3
 
 # Antenna diodes while the rows still have room
-repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+# Each round reroutes the nets that it touched through any overflowed cells,
+# which ran past an hour at five rounds, so the rest wait for detailed routing.
+repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_GLOBAL_ROUNDS) -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
 check_antennas -report_file $reports/antenna_global.rpt
 

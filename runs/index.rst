@@ -92,11 +92,21 @@ propagated, and hold is the worse of the slow and fast corners.
      - :doc:`placement_continuous_integration`
    * - 8
      - global route
-     - -0.39 (after the tree)
-     - -18.8 (after the tree)
+     - -1.83 (global route)
+     - -457.2 (global route)
      - not run
-     - 0.03 (fast, after the tree)
+     - -0.87 (global route)
      - 1,202
      - not reached
      - 3,263,199
      - :doc:`clock_tree_first_pass`, :doc:`route_first_pass`
+   * - 9
+     - detailed placement
+     - +0.02
+     - 0.00
+     - 23.13
+     - -0.02
+     - not routed
+     - not routed
+     - 2,983,592
+     - :doc:`placement_writeback_depth`

@@ -2,16 +2,20 @@ First global route of the full design
 =====================================
 
 Run 8 went on from its clock tree into ``flow/route.tcl``. Global routing on Metal2 to
-Metal5, with the floorplan's adjustments of 0.65, 0.5, 0.15 and 0.15, took 22 minutes
-together with pin access and ended with overflow, which the stage reports and passes on to
+Metal5, with the floorplan's adjustments of 0.65, 0.5, 0.15 and 0.15, took 16 minutes
+after pin access and ended with overflow, which the stage reports and passes on to
 the detailed router::
 
     Metal2     Vertical      1172007        387498          66.94%
     Metal3     Horizontal    1402203        669727          52.24%
     Metal4     Vertical      1190204        954336          19.82%
     Metal5     Horizontal    1388126       1140273          17.86%
-    [INFO GRT-0101] Running extra iterations to remove overflow.
-    [INFO GRT-0111] Final number of vias: 729898
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          387498        180174           46.50%             0 /  3 / 294
+    Metal3          669727        319753           47.74%             7 /  0 / 530
+    Metal4          954336        291026           30.50%             0 /  5 / 264
+    Metal5         1140273        246366           21.61%             7 /  0 / 114
+    Total          3151834       1037319           32.91%            14 /  8 / 1202
 
 All 1,202 overflowed tracks of the congestion report lie in the west column, in 862 global
 routing cells with no capacity left. They sit at its two ends: over the west edge, where
@@ -73,8 +77,15 @@ The shares count every guide box as one track along its layer, pin patches inclu
 read higher than the router's own usage and serve to compare regions. Channels 2 and 5, the
 81 um gaps where the macros do not face each other, carry almost nothing.
 
-Antenna repair after global routing then ran for over 40 minutes without finishing. A
-backtrace of the stage showed it rerouting in the maze router on behalf of the repair::
+Timing on global-route parasitics fell well below the figures after the tree, and hold
+went negative at both corners. We have not traced these paths yet::
+
+    slow: worst setup slack -1.827 ns, worst hold slack -0.872 ns
+    fast: worst setup slack 2.213 ns, worst hold slack -0.595 ns
+    tns max -457.202
+
+Antenna repair after global routing then ran for an hour without finishing, and we stopped
+it. A backtrace of the stage showed it rerouting in the maze router on behalf of the repair::
 
     grt::FastRouteCore::mazeRouteMSMD
     grt::GlobalRouter::updateDirtyRoutes
