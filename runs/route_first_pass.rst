@@ -6,10 +6,6 @@ Metal5, with the floorplan's adjustments of 0.65, 0.5, 0.15 and 0.15, took 16 mi
 after pin access and ended with overflow, which the stage reports and passes on to
 the detailed router::
 
-    Metal2     Vertical      1172007        387498          66.94%
-    Metal3     Horizontal    1402203        669727          52.24%
-    Metal4     Vertical      1190204        954336          19.82%
-    Metal5     Horizontal    1388126       1140273          17.86%
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     Metal2          387498        180174           46.50%             0 /  3 / 294
     Metal3          669727        319753           47.74%             7 /  0 / 530
