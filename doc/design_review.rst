@@ -162,3 +162,15 @@ top-level testbench, and the message and pipeline models are the two Murphi mode
        installed, and a WRITE goes on to memory through the writeback buffer. rsp_nocache exists
        from the base design on.
      - planned on the changed netlist
+   * - R18
+     - After power-up the tag array holds no codewords, and the sweep after rst_n clears only the
+       state array. A miss that reserves an invalid way leaves that way's old tag in place until
+       the fill, and the lookups of the set check the tags of reserved ways. A clean part then logs
+       tag errors, raises CE_COUNT or UE_COUNT and asserts ahb_irq. From random starts, every
+       bench run showed it, with up to about 200 errors (test=quotas, seed 11, cycle 6192:
+       CE_INFO 0x80000015, CE_ADDR 0x001a4ad6).
+     - serious
+     - Open. The planned fix writes every tag with a valid code during the sweep. Until then each
+       bench run writes all 1,024 tags and pulses rst_n before its test, and the finding stands
+       in tb/pending.
+     - every bench run from a random start, without the tag step

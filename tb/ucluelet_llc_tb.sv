@@ -239,6 +239,9 @@ module ucluelet_llc_tb;
   bit snp_hold_low;
   bit mem_rd_hold_low;
   bit mem_wb_hold_low;
+  bit wbk_hold_low;
+  int snp_ready_delay;
+  int snp_age;
   int latency_min;
   int latency_max;
 
@@ -443,6 +446,7 @@ module ucluelet_llc_tb;
     rsp_waiting = 0;
     beat1_due = 0;
     snp_waiting = 0;
+    snp_age = 0;
     mem_rd_waiting = 0;
     mem_wb_waiting = 0;
     model.reset_core_domain();
@@ -936,6 +940,10 @@ module ucluelet_llc_tb;
     // readiness of the bench for this edge
     rsp_ready = !rsp_hold_low && !chance(rsp_stall_percent);
     snp_ready = !snp_hold_low && !chance(snp_stall_percent);
+    snp_age = (snp_valid === 1'b1) ? snp_age + 1 : 0;
+    if (snp_ready_delay > 0 && snp_age <= snp_ready_delay) begin
+      snp_ready = 0;
+    end
     mem_rd_ready = !mem_rd_hold_low && !chance(mem_rd_stall_percent);
     mem_wb_ready = !mem_wb_hold_low && !chance(mem_wb_stall_percent);
 
@@ -946,6 +954,9 @@ module ucluelet_llc_tb;
     rsp_waiting = rsp_valid === 1'b1 && !rsp_take;
     rsp_held = 200'({rsp_data, rsp_core, rsp_txn, rsp_err, rsp_last, rsp_nocache, 7'b0});
     snp_waiting = snp_valid === 1'b1 && !snp_take;
+    if (snp_take) begin
+      snp_age = 0;
+    end
     snp_held = 200'({snp_addr, snp_op, snp_mask});
     mem_rd_waiting = mem_rd_valid === 1'b1 && !mem_rd_take;
     mem_rd_held = 200'({mem_rd_addr, mem_rd_id});
@@ -1026,7 +1037,7 @@ module ucluelet_llc_tb;
     end
 
     // wbk channel, two beats of a line
-    if (wbk_beat < 0 && wbk_queue.size() > 0 && !chance(wbk_gap_percent)) begin
+    if (wbk_beat < 0 && wbk_queue.size() > 0 && !wbk_hold_low && !chance(wbk_gap_percent)) begin
       wbk_current = wbk_queue.pop_front();
       wbk_beat = 0;
     end
@@ -1481,6 +1492,28 @@ module ucluelet_llc_tb;
     wait_hclk(3);
   endtask
 
+  // Every tag written once, then rst_n, which clears the state but not the tag array. A miss that
+  // reserves an invalid way keeps that way's old tag, which the lookups of the set then check, so
+  // a tag never written since power-up is no codeword and would log a tag error with no fault. The
+  // random state is put back, so each run draws the same traffic as without this step.
+  task automatic prime_tags();
+    bit [63:0] saved_random;
+    saved_random = random_state;
+    no_backpressure();
+    latency_min = 4;
+    latency_max = 4;
+    for (int way = 0; way < WAYS; way++) begin
+      for (int set = 0; set < SETS; set++) begin
+        void'(new_request(set % 4, OP_RD_SHARED, beat_address(line_at(21'h1F_FF00 + way, set), 0), 0, 0, 0));
+      end
+    end
+    quiesce(8);
+    pulse_core_reset(4);
+    wait_ready();
+    traffic_defaults();
+    random_state = saved_random;
+  endtask
+
   // Settings for plain traffic
   function automatic void traffic_defaults();
     issue_percent = 20;
@@ -1505,6 +1538,8 @@ module ucluelet_llc_tb;
     snp_hold_low = 0;
     mem_rd_hold_low = 0;
     mem_wb_hold_low = 0;
+    wbk_hold_low = 0;
+    snp_ready_delay = 0;
     latency_min = 12;
     latency_max = 60;
   endfunction
@@ -1640,6 +1675,7 @@ module ucluelet_llc_tb;
     traffic_defaults();
     core_domain_clear();
     start_resets();
+    prime_tags();
     case (test_name)
       "workload": test_workload();
       "random": test_random();

@@ -118,6 +118,7 @@
     run_traffic(5000, 0);
     final_check(1);
     check_registers();
+    check_logs_clean("workload");
   endtask
 
   // Mixed traffic over a crowded pool with the configuration moving
@@ -134,6 +135,7 @@
     final_check(1);
     check_registers();
     check_status();
+    check_logs_clean("random");
   endtask
 
   // Each line belongs to one partition, and miss quotas hold under traffic
@@ -169,6 +171,7 @@
     final_check(1);
     check_registers();
     check_status();
+    check_logs_clean("partitions");
   endtask
 
   // backpressure on every output channel, with long stalls of each
@@ -214,10 +217,12 @@
     snp_hold_low = 0;
     run_traffic(8000, 0);
     final_check(1);
+    check_logs_clean("backpressure");
   endtask
 
   // error injection, poison and the error logs
-  task automatic check_log(bit uncorrectable, int source, bit [7:0] syndrome, line_t line, string step);
+  // A count below 0 is not checked, because that step logs a number of events that the test does not fix
+  task automatic check_log(bit uncorrectable, int source, bit [7:0] syndrome, line_t line, string step, int expected_count);
     bit [31:0] count;
     bit [31:0] address;
     bit [31:0] info;
@@ -228,12 +233,235 @@
     if (count[15:0] == 0) begin
       fail($sformatf("%s: %s count is 0", step, uncorrectable ? "UE" : "CE"));
     end
+    if (expected_count >= 0 && count[15:0] != 16'(expected_count)) begin
+      fail($sformatf("%s: %s_COUNT reads %0d, expected %0d", step, uncorrectable ? "UE" : "CE", count[15:0], expected_count));
+    end
     if (info[31] != 1'b1 || info[9:8] != 2'(source) || info[7:0] != syndrome) begin
       fail($sformatf("%s: %s_INFO reads %h, expected valid, source %0d, syndrome %h", step, uncorrectable ? "UE" : "CE", info,
                      source, syndrome));
     end
     if (address[31:1] != line) begin
       fail($sformatf("%s: %s_ADDR reads %h, expected line %h", step, uncorrectable ? "UE" : "CE", address, address_of(line)));
+    end
+  endtask
+
+  // error logs as the AHB side sees them
+  typedef struct packed {
+    bit [15:0] ce_count;
+    bit [31:0] ce_address;
+    bit [31:0] ce_info;
+    bit [15:0] ue_count;
+    bit [31:0] ue_address;
+    bit [31:0] ue_info;
+  } error_logs_t;
+
+  task automatic read_logs(output error_logs_t logs);
+    bit [31:0] value;
+    wait_hclk(30);
+    ahb_read(REG_CE_COUNT, value);
+    logs.ce_count = value[15:0];
+    ahb_read(REG_CE_ADDR, logs.ce_address);
+    ahb_read(REG_CE_INFO, logs.ce_info);
+    ahb_read(REG_UE_COUNT, value);
+    logs.ue_count = value[15:0];
+    ahb_read(REG_UE_ADDR, logs.ue_address);
+    ahb_read(REG_UE_INFO, logs.ue_info);
+  endtask
+
+  // No error was injected and no fill came with mem_fill_err, so both logs stay empty
+  task automatic check_logs_clean(string where);
+    error_logs_t logs;
+    read_logs(logs);
+    if (logs.ce_count != 0 || logs.ce_info[31] != 1'b0) begin
+      fail($sformatf("%s: CE_COUNT %0d, CE_INFO %h, CE_ADDR %h with no error injected", where, logs.ce_count, logs.ce_info,
+                     logs.ce_address));
+    end
+    if (logs.ue_count != 0 || logs.ue_info[31] != 1'b0) begin
+      fail($sformatf("%s: UE_COUNT %0d, UE_INFO %h, UE_ADDR %h with no error injected", where, logs.ue_count, logs.ue_info,
+                     logs.ue_address));
+    end
+  endtask
+
+  // A core forgets a shared copy without telling the slice
+  function automatic void drop_copy(line_t line, int core);
+    llc_ref_line record;
+    record = model.get(line);
+    record.core_state[core] = CORE_I;
+  endfunction
+
+  // Two arms closer than 0.5 us may merge, so each one waits that long
+  task automatic arm_injection(bit [31:0] value);
+    ahb_write(REG_ERR_INJECT, value);
+    wait_hclk(28);
+  endtask
+
+  // Every data check-bit mask, injected by the fill of a fresh line and read back by a hit.
+  // The data code is a Hsiao code, so a unit syndrome is a check-bit error, an even one is
+  // uncorrectable, each of the 56 weight-3 syndromes flips its own data bit, and eight more odd
+  // syndromes flip the remaining eight. The fill injects into all four words, so each beat logs.
+  task automatic sweep_data_masks(int part, int tag_base, int core_first, int core_second, inout error_logs_t logs);
+    bit [63:0] flipped;
+    int flips;
+    flipped = 0;
+    flips = 0;
+    for (int mask = 1; mask < 256; mask++) begin
+      line_t line;
+      bench_request request;
+      error_logs_t after;
+      bit [255:0] difference;
+      bit [63:0] word_difference;
+      int weight;
+      int reads_before;
+      int ce_added;
+      int ue_added;
+      bit missed;
+      string where;
+      weight = $countones(mask);
+      line = line_at(tag_base + mask, (mask + 80) % 256);
+      where = $sformatf("partition %0d data mask %h", part, mask);
+      arm_injection(32'h0001_0000 | 32'(mask));
+      read_line(core_first, line, part, 0, missed);
+      expect_true(missed, $sformatf("%s: the fresh line hit", where));
+      drop_copy(line, core_first);
+      model.set_beat_errors(line, 0, 0, 1);
+      model.set_beat_errors(line, 1, 0, 1);
+      reads_before = read_count(line);
+      access(core_second, OP_RD_SHARED, beat_address(line, 0), part, 0, 0, request);
+      drop_copy(line, core_second);
+      expect_true(read_count(line) == reads_before, $sformatf("%s: the second read missed", where));
+      read_logs(after);
+      ce_added = int'(after.ce_count) - int'(logs.ce_count);
+      ue_added = int'(after.ue_count) - int'(logs.ue_count);
+      difference = request.data ^ model.dram_line(line);
+      if (weight % 2 == 1 && request.errors == 2'b00) begin
+        if (ce_added != 2 || ue_added != 0) begin
+          fail($sformatf("%s: CE_COUNT rose by %0d and UE_COUNT by %0d, expected 2 and 0", where, ce_added, ue_added));
+        end
+        if (after.ce_info != (32'h8000_0100 | 32'(mask)) || after.ce_address != {line, 1'b1}) begin
+          fail($sformatf("%s: CE_INFO %h CE_ADDR %h, expected syndrome %h, source data, beat 1 of line %h", where, after.ce_info,
+                         after.ce_address, mask, address_of(line)));
+        end
+        word_difference = difference[63:0];
+        if (weight == 1) begin
+          expect_true(difference == 0, $sformatf("%s: a check-bit error changed the data", where));
+        end else if ($countones(word_difference) != 1 || difference != {4{word_difference}}) begin
+          fail($sformatf("%s: corrected data differs from memory by %h, not by one bit of each word", where, difference));
+        end else if ((flipped & word_difference) != 0) begin
+          fail($sformatf("%s: flips data bit %0d, which another syndrome flips too", where, $clog2(word_difference)));
+        end else begin
+          flipped = flipped | word_difference;
+          flips++;
+        end
+      end else if (request.errors == 2'b11 && (weight % 2 == 0 || weight >= 5)) begin
+        if (ue_added != 2 || ce_added != 0) begin
+          fail($sformatf("%s: UE_COUNT rose by %0d and CE_COUNT by %0d, expected 2 and 0", where, ue_added, ce_added));
+        end
+        if (after.ue_info != (32'h8000_0100 | 32'(mask)) || after.ue_address != {line, 1'b1}) begin
+          fail($sformatf("%s: UE_INFO %h UE_ADDR %h, expected syndrome %h, source data, beat 1 of line %h", where, after.ue_info,
+                         after.ue_address, mask, address_of(line)));
+        end
+      end else begin
+        fail($sformatf("%s: read with rsp_err %b (beat 1, beat 0)", where, request.errors));
+      end
+      logs = after;
+    end
+    if (flips != 64 || flipped != '1) begin
+      fail($sformatf("partition %0d: %0d syndromes corrected a data bit, covering bits %h", part, flips, flipped));
+    end
+  endtask
+
+  // Every tag check-bit mask on each way. The tag code is a Hsiao code as well, with all 20
+  // weight-3 columns and three of weight 5. A flipped tag bit moves the way to another line,
+  // which the eviction of the next miss shows as the address of its INVALIDATE.
+  task automatic sweep_tag_masks(int tag_base, inout error_logs_t logs);
+    bit [22:0] flipped[4];
+    int flips[4];
+    for (int way = 0; way < 4; way++) begin
+      flipped[way] = 0;
+      flips[way] = 0;
+    end
+    for (int mask = 1; mask < 64; mask++) begin
+      for (int way = 0; way < 4; way++) begin
+        line_t line;
+        line_t moved;
+        error_logs_t after;
+        snoop_record_t seen[$];
+        bit [30:0] difference;
+        int weight;
+        int index;
+        int reads_before;
+        int ce_added;
+        int ue_added;
+        longint start;
+        bit missed;
+        string where;
+        weight = $countones(mask);
+        index = (mask - 1) * 4 + way;
+        line = line_at(tag_base + mask, index < 80 ? index : index + 1);
+        where = $sformatf("way %0d tag mask %h", way, mask);
+        arm_injection(32'h0002_0000 | (32'(mask) << 8));
+        read_line(2, line, way, 0, missed);
+        expect_true(missed, $sformatf("%s: the fresh line hit", where));
+        drop_copy(line, 2);
+        start = cycle;
+        reads_before = read_count(line);
+        read_line(3, line, way, 0, missed);
+        drop_copy(line, 3);
+        read_logs(after);
+        ce_added = int'(after.ce_count) - int'(logs.ce_count);
+        ue_added = int'(after.ue_count) - int'(logs.ue_count);
+        foreach (snoop_log[position]) begin
+          if (snoop_log[position].at >= start) begin
+            seen.push_back(snoop_log[position]);
+          end
+        end
+        if (weight == 1) begin
+          expect_true(!missed && seen.size() == 0 && ce_added == 1 && ue_added == 0,
+                      $sformatf("%s: missed %b, %0d snoops, CE +%0d, UE +%0d, expected a hit and one corrected tag error", where,
+                                missed, seen.size(), ce_added, ue_added));
+        end else if (weight % 2 == 0 || (weight >= 5 && ue_added == 1)) begin
+          expect_true(missed && seen.size() == 0 && ue_added == 1 && ce_added == 0,
+                      $sformatf("%s: missed %b, %0d snoops, CE +%0d, UE +%0d, expected a miss that drops the way silently", where,
+                                missed, seen.size(), ce_added, ue_added));
+        end else begin
+          expect_true(missed && ce_added == 1 && ue_added == 0 && seen.size() == 1,
+                      $sformatf("%s: missed %b, %0d snoops, CE +%0d, UE +%0d, expected a miss that evicts the corrected line", where,
+                                missed, seen.size(), ce_added, ue_added));
+          if (seen.size() == 1) begin
+            moved = seen[0].line;
+            difference = moved ^ line;
+            if (seen[0].op != SNOOP_INVALIDATE || seen[0].mask != 4'b0100) begin
+              fail($sformatf("%s: the corrected line left with snoop op %b mask %b", where, seen[0].op, seen[0].mask));
+            end else if ($countones(difference) != 1 || difference[9:2] != 0) begin
+              fail($sformatf("%s: the corrected line %h is not line %h with one tag bit flipped", where, address_of(moved),
+                             address_of(line)));
+            end else begin
+              bit [22:0] tag_bit;
+              tag_bit = {difference[30:10], difference[1:0]};
+              if ((flipped[way] & tag_bit) != 0) begin
+                fail($sformatf("%s: flips a tag bit that another syndrome flips too", where));
+              end
+              flipped[way] = flipped[way] | tag_bit;
+              flips[way]++;
+            end
+            model.lines.delete(moved);
+          end
+        end
+        if (ce_added == 1 && (after.ce_info != (32'h8000_0000 | 32'(mask)) || after.ce_address != {line, 1'b0})) begin
+          fail($sformatf("%s: CE_INFO %h CE_ADDR %h, expected syndrome %h, source tag, line %h", where, after.ce_info,
+                         after.ce_address, mask, address_of(line)));
+        end
+        if (ue_added == 1 && (after.ue_info != (32'h8000_0000 | 32'(mask)) || after.ue_address != {line, 1'b0})) begin
+          fail($sformatf("%s: UE_INFO %h UE_ADDR %h, expected syndrome %h, source tag, line %h", where, after.ue_info,
+                         after.ue_address, mask, address_of(line)));
+        end
+        logs = after;
+      end
+    end
+    for (int way = 0; way < 4; way++) begin
+      if (flips[way] != 23 || flipped[way] != '1) begin
+        fail($sformatf("way %0d: %0d tag syndromes corrected a tag bit, covering bits %h", way, flips[way], flipped[way]));
+      end
     end
   endtask
 
@@ -255,6 +483,7 @@
   endtask
 
   task automatic test_errors();
+    error_logs_t logs;
     bench_request request;
     line_t line_a;
     line_t line_b;
@@ -274,7 +503,7 @@
     read_line(0, line_a, 3, 0, missed);
     read_line(1, line_a, 3, 0, missed);
     expect_true(!missed, "a line read twice missed twice");
-    check_log(0, SOURCE_DATA, 8'h01, line_a, "corrected data error");
+    check_log(0, SOURCE_DATA, 8'h01, line_a, "corrected data error", 2);
 
     // uncorrectable data from a fill with two flipped check bits
     line_b = line_at(301, 21);
@@ -285,7 +514,7 @@
     model.set_beat_errors(line_b, 0, 1, 0);
     model.set_beat_errors(line_b, 1, 1, 0);
     read_line(1, line_b, 3, 0, missed);
-    check_log(1, SOURCE_DATA, 8'h03, line_b, "uncorrectable data error");
+    check_log(1, SOURCE_DATA, 8'h03, line_b, "uncorrectable data error", 2);
 
     // a partial write into the bad word is poisoned and acknowledged with rsp_err
     access(2, OP_WRITE, beat_address(line_b, 0), 3, random128(), 16'h0001, request);
@@ -305,7 +534,7 @@
     clear_logs();
     read_line(1, line_b, 3, 0, missed);
     expect_true(missed, "an evicted line hit");
-    check_log(1, SOURCE_FILL, 8'h00, line_b, "poisoned fill from memory");
+    check_log(1, SOURCE_FILL, 8'h00, line_b, "poisoned fill from memory", 1);
 
     // fills with mem_fill_err on lines of many data values, read, read again and evicted
     for (int index = 0; index < 12; index++) begin
@@ -327,7 +556,7 @@
       end
     end
     // the last read of the last line met its poisoned words
-    check_log(1, SOURCE_DATA, POISON_SYNDROME, line_at(411, 51), "read of a poisoned line");
+    check_log(1, SOURCE_DATA, POISON_SYNDROME, line_at(411, 51), "read of a poisoned line", -1);
 
     // double error injected by a merge write-back
     line_e = line_at(310, 60);
@@ -337,7 +566,7 @@
     access(1, OP_WRITE, beat_address(line_e, 1), 3, random128(), 16'h0F00, request);
     model.set_beat_errors(line_e, 1, 1, 0);
     read_line(2, line_e, 3, 0, missed);
-    check_log(1, SOURCE_DATA, 8'h05, line_e, "merge with injected double error");
+    check_log(1, SOURCE_DATA, 8'h05, line_e, "merge with injected double error", 1);
 
     // corrected tag error, logged on each lookup
     line_d = line_at(320, 70);
@@ -346,7 +575,7 @@
     read_line(0, line_d, 3, 0, missed);
     read_line(1, line_d, 3, 0, missed);
     expect_true(!missed, "a line with a corrected tag error missed");
-    check_log(0, SOURCE_TAG, 8'h01, line_d, "corrected tag error");
+    check_log(0, SOURCE_TAG, 8'h01, line_d, "corrected tag error", 1);
     ahb_check(REG_ERR_INJECT);
 
     // the interrupt follows the logs
@@ -376,7 +605,7 @@
     line_d = line_at(330, 80);
     read_line(0, line_d, 3, 0, missed);
     read_line(1, line_d, 3, 0, missed);
-    check_log(0, SOURCE_DATA, 8'h02, line_d, "corrected error before rst_n");
+    check_log(0, SOURCE_DATA, 8'h02, line_d, "corrected error before rst_n", 2);
     pulse_core_reset(4);
     wait_ready();
     ahb_read(REG_CE_COUNT, value);
@@ -385,6 +614,62 @@
     expect_true(value[31] == 1'b0, "rst_n left CE_INFO valid");
     read_line(2, line_d, 3, 0, missed);
     expect_true(missed, "a line survived rst_n");
+
+    // every check-bit mask through the decoders of both data banks and all four tag ways
+    latency_min = 10;
+    latency_max = 10;
+    read_logs(logs);
+    configure(REG_WAY_MASK, 32'h42FF);
+    sweep_data_masks(2, 5000, 0, 1, logs);
+    sweep_data_masks(3, 6000, 2, 3, logs);
+    configure(REG_WAY_MASK, 32'h8421);
+    sweep_tag_masks(7000, logs);
+    configure(REG_WAY_MASK, 32'hFFFF);
+
+    // an error in the upper word of a beat alone, logged with that word's syndrome
+    line_d = line_at(330, 81);
+    read_line(0, line_d, 0, 0, missed);
+    clear_logs();
+    arm_injection(32'h0001_0001);
+    write_bytes(1, line_d, 0, 0, random128(), 16'hFF00);
+    read_line(2, line_d, 0, 0, missed);
+    check_log(0, SOURCE_DATA, 8'h01, line_d, "corrected error in word 1 alone", 1);
+    arm_injection(32'h0001_0040);
+    write_bytes(1, line_d, 1, 0, random128(), 16'hFF00);
+    read_line(3, line_d, 0, 0, missed);
+    check_log(0, SOURCE_DATA, 8'h40, line_d, "corrected error in word 3 alone", 3);
+    ahb_read(REG_CE_ADDR, value);
+    expect_true(value == {line_d, 1'b1}, $sformatf("CE_ADDR reads %h, expected beat 1 of line %h", value, address_of(line_d)));
+    line_e = line_at(331, 81);
+    read_line(0, line_e, 0, 0, missed);
+    arm_injection(32'h0001_0030);
+    write_bytes(1, line_e, 0, 0, random128(), 16'hFF00);
+    model.set_beat_errors(line_e, 0, 1, 0);
+    read_line(2, line_e, 0, 0, missed);
+    check_log(1, SOURCE_DATA, 8'h30, line_e, "uncorrectable error in word 1 alone", 1);
+
+    // the corrected count stops at 0xFFFF under a stream of hits to lines with a bad check bit
+    for (int set = 0; set < 16; set++) begin
+      line_t line;
+      line = line_at(340, 82 + set);
+      arm_injection(32'h0001_0004);
+      read_line(set % 4, line, 0, 0, missed);
+    end
+    clear_logs();
+    request_age_limit = 100000;
+    for (int index = 0; index < 34000; index++) begin
+      void'(new_request(index % 4, OP_RD_SHARED, beat_address(line_at(340, 82 + index % 16), 0), 0, 0, 0));
+    end
+    quiesce();
+    request_age_limit = 20000;
+    read_logs(logs);
+    expect_true(logs.ce_count == 16'hFFFF && logs.ce_info == 32'h8000_0104 && logs.ue_count == 0,
+                $sformatf("after 68,000 corrected beats CE_COUNT reads %h and CE_INFO %h, UE_COUNT %h", logs.ce_count, logs.ce_info,
+                          logs.ue_count));
+    ahb_write(REG_CE_COUNT, 0);
+    wait_hclk(40);
+    ahb_read(REG_CE_COUNT, value);
+    expect_true(value == 0, $sformatf("CE_COUNT reads %h after a clear from saturation", value));
     final_check(1);
     check_registers();
   endtask
@@ -423,6 +708,7 @@
     end
     final_check(1);
     check_registers();
+    check_logs_clean("reset_core");
   endtask
 
   // hresetn alone in mid-traffic, with an AHB read in the first cycle after it
@@ -448,6 +734,10 @@
       repeat (2) @(negedge hclk);
       ahb_transfer_now(0, REG_WAY_MASK, 0, value);
       expect_true(value == 32'hFFFF, $sformatf("WAY_MASK reads %h in the first cycle after hresetn", value));
+
+      // The first snapshot waits for its request to pass both synchroniser flops after the release, so none has landed yet.
+      ahb_transfer_now(0, REG_OCC_COUNT01, 0, value);
+      expect_true(value == 0, $sformatf("OCC_COUNT01 reads %h before the first snapshot after hresetn", value));
       ahb_check(REG_MISS_QUOTA);
       wait_cycles(1000 + below(500));
       traffic_on = 0;
@@ -456,8 +746,37 @@
       probe_mask(3, 170 + round, 0, "after hresetn");
       final_check(0);
     end
+
+    // both resets, hresetn held past the sweep, so no configuration can arrive before it ends
+    begin
+      bench_request first;
+      bit opened;
+      configure(REG_WAY_MASK, 32'h1FFF);
+      @(negedge clk);
+      #(period_ns * 0.25);
+      hresetn = 0;
+      model.registers.defaults();
+      rst_n = 0;
+      wait_cycles(6);
+      rst_n = 1;
+      first = schedule(1, OP_RD_SHARED, beat_address(probe_line(190), 0), 2, 0, 0, cycle);
+      opened = 0;
+      repeat (700) begin
+        @(negedge clk);
+        opened = opened | (req_ready === 1'b1) | (wbk_ready === 1'b1) | (mem_fill_ready === 1'b1);
+      end
+      expect_true(!opened, "a core port opened after the sweep while hresetn held the configuration back");
+      expect_true(first.accepted == 0, "a request was taken before any configuration arrived after rst_n");
+      hresetn = 1;
+      wait_hclk(3);
+      wait_ready();
+      wait_request(first);
+      quiesce();
+      probe_mask(3, 191, 0, "after both resets with hresetn held past the sweep");
+    end
     final_check(1);
     check_registers();
+    check_logs_clean("reset_fabric");
   endtask
 
   // Minimum resets, alone and together, in each cycle of a configuration transfer
@@ -525,6 +844,7 @@
     final_check(1);
     check_registers();
     check_status();
+    check_logs_clean("reset_minimum");
   endtask
 
   // Design-review cases of the pipeline
@@ -712,7 +1032,72 @@
     end
     request_age_limit = 20000;
     configure(REG_WAY_MASK, 32'hFFFF);
+
+    // hits to distinct sets keep one beat per cycle while two requests wait in the replay queue
+    for (int set = 0; set < 64; set++) begin
+      request = new_request(set % 4, OP_RD_SHARED, beat_address(line_at(650, set), 0), 1, 0, 0);
+      book(request);
+    end
+    quiesce();
+    line_x = line_at(660, 200);
+    latency_min = 3000;
+    latency_max = 3000;
+    start = cycle + 4;
+    list.delete();
+    list.push_back(schedule(0, OP_RD_SHARED, beat_address(line_x, 0), 2, 0, 0, start));
+    list.push_back(schedule(1, OP_RD_SHARED, beat_address(line_x, 1), 2, 0, 0, start + 1));
+    list.push_back(schedule(2, OP_RD_SHARED, beat_address(line_x, 0), 2, 0, 0, start + 2));
+    wait_cycles(40);
+    latency_min = 30;
+    latency_max = 30;
+    begin
+      longint window_start;
+      longint beats_start;
+      longint window_beats;
+      beats_start = response_beats;
+      for (int index = 0; index < 600; index++) begin
+        void'(new_request(index % 4, OP_RD_SHARED, beat_address(line_at(650, index % 64), 1'(index / 64)), 1, 0, 0));
+      end
+      while (response_beats < beats_start + 100) begin
+        wait_cycles(1);
+      end
+      window_start = cycle;
+      beats_start = response_beats;
+      wait_cycles(500);
+      window_beats = response_beats - beats_start;
+      $display("read hits with two requests waiting: %0d beats in %0d cycles", window_beats, cycle - window_start);
+      expect_true(window_beats * 100 >= 95 * (cycle - window_start),
+                  $sformatf("read hits gave %0d beats in %0d cycles while two requests waited for a fill", window_beats,
+                            cycle - window_start));
+      expect_true(!list[1].done && !list[2].done, "a request waiting for a fill completed before it");
+    end
+    foreach (list[index]) wait_request(list[index]);
+    quiesce();
+
+    // seven requests wait on one open miss and a hit is still served, eight wait and the next hit is not
+    line_x = line_at(661, 201);
+    latency_min = 1500;
+    latency_max = 1500;
+    start = cycle + 4;
+    list.delete();
+    list.push_back(schedule(0, OP_RD_SHARED, beat_address(line_x, 0), 2, 0, 0, start));
+    for (int index = 1; index <= 7; index++) begin
+      list.push_back(schedule(index % 4, OP_RD_SHARED, beat_address(line_x, 1'(index % 2)), 2, 0, 0, start + index));
+    end
+    list.push_back(schedule(1, OP_RD_SHARED, beat_address(line_at(650, 10), 0), 1, 0, 0, start + 40));
+    list.push_back(schedule(0, OP_RD_SHARED, beat_address(line_x, 1), 2, 0, 0, start + 100));
+    list.push_back(schedule(2, OP_RD_SHARED, beat_address(line_at(650, 11), 0), 1, 0, 0, start + 140));
+    wait_cycles(300);
+    latency_min = 30;
+    latency_max = 30;
+    expect_true(list[8].done, "a hit of another partition was not served while seven requests waited on one miss");
+    expect_true(!list[10].done, "a hit was served while eight requests waited in the replay queue");
+    expect_true(!list[9].done, "a request to a missing line completed before its fill");
+    foreach (list[index]) wait_request(list[index]);
+    quiesce();
+    expect_true(read_count(line_x) == 1, "eight requests on one miss read memory more than once");
     final_check(1);
+    check_logs_clean("review_pipeline");
   endtask
 
   // Design-review cases of coherence
@@ -824,6 +1209,78 @@
     access(1, OP_RESERVED, beat_address(line_v, 0), 0, 0, 0, request);
     read_line(2, line_v, 0, 0, missed);
 
+    // one RECALL however many requests meet a unique line while its writeback is held, with the
+    // recall in each MSHR in turn behind misses that hold the lower ones
+    for (int busy = 0; busy < MSHRS; busy++) begin
+      line_x = line_at(750 + busy, 242 + busy);
+      read_line(1, line_x, 0, 1, missed);
+      model.local_store(line_x, 1, 8 + busy, 8'hC3, cycle);
+      latency_min = 600;
+      latency_max = 600;
+      for (int index = 0; index < busy; index++) begin
+        request = new_request(index % 2 == 0 ? 0 : 3, OP_RD_SHARED, beat_address(line_at(900 + 8 * busy + index, 2 + index), 0), 1,
+                              0, 0);
+        book(request);
+      end
+      wait_cycles(40);
+      latency_min = 20;
+      latency_max = 20;
+      wbk_hold_low = 1;
+      start = cycle;
+      list.delete();
+      list.push_back(schedule(2, OP_RD_SHARED, beat_address(line_x, 0), 0, 0, 0, cycle + 2));
+      list.push_back(schedule(3, OP_RD_SHARED, beat_address(line_x, 1), 1, 0, 0, cycle + 30));
+      list.push_back(schedule(0, OP_WRITE, beat_address(line_x, 0), 2, random128(), 16'h00F0, cycle + 60));
+      list.push_back(schedule(1, OP_RD_SHARED, beat_address(line_x, 1), 3, 0, 0, cycle + 90));
+      wait_cycles(300);
+      expect_true(snoops_of(line_x, SNOOP_RECALL, 4'b0010, start) == 1,
+                  $sformatf("%0d RECALLs of a unique line met by four requests behind %0d open misses, expected one",
+                            snoops_of(line_x, SNOOP_RECALL, 4'b0010, start), busy));
+      foreach (list[index]) begin
+        expect_true(!list[index].done, "a request to a recalled line completed before the writeback");
+      end
+      wbk_hold_low = 0;
+      foreach (list[index]) wait_request(list[index]);
+      quiesce();
+      expect_true(snoops_of(line_x, SNOOP_RECALL, 4'b0010, start) == 1, "the holder of the line was recalled again");
+    end
+
+    // the victim of a miss held unique is recalled once, and its line is read again only after the writeback
+    configure(REG_WAY_MASK, 32'h1FFF);
+    line_v = line_at(751, 231);
+    read_line(1, line_v, 3, 1, missed);
+    model.local_store(line_v, 1, 9, 8'h3C, cycle);
+    wbk_hold_low = 1;
+    start = cycle;
+    list.delete();
+    list.push_back(schedule(0, OP_RD_SHARED, beat_address(line_at(752, 231), 0), 3, 0, 0, cycle + 2));
+    list.push_back(schedule(2, OP_RD_SHARED, beat_address(line_v, 0), 1, 0, 0, cycle + 40));
+    list.push_back(schedule(3, OP_RD_SHARED, beat_address(line_v, 1), 1, 0, 0, cycle + 120));
+    wait_cycles(300);
+    expect_true(snoops_of(line_v, SNOOP_RECALL, 4'b0010, start) == 1, "the unique victim was not recalled exactly once");
+    expect_true(!list[1].done && !list[2].done, "a request for a recalled victim completed before its writeback");
+    wbk_hold_low = 0;
+    foreach (list[index]) wait_request(list[index]);
+    quiesce();
+    expect_true(wb_count(line_v) == 1, "the recalled victim did not reach memory once");
+    configure(REG_WAY_MASK, 32'hFFFF);
+
+    // responses held for their INVALIDATE, with the snoop taken after each delay
+    for (int delay = 0; delay < 10; delay++) begin
+      line_x = line_at(760 + delay, 232 + delay);
+      read_line(0, line_x, 0, 0, missed);
+      read_line(1, line_x, 0, 0, missed);
+      start = cycle;
+      snp_ready_delay = delay;
+      request = schedule(2, delay[0] ? OP_WRITE : OP_RD_UNIQUE, beat_address(line_x, 1'(delay / 2)), 0, random128(),
+                         delay[1] ? 16'hFFFF : 16'h0FF0, cycle + 2);
+      wait_request(request);
+      snp_ready_delay = 0;
+      quiesce();
+      expect_true(snoops_of(line_x, SNOOP_INVALIDATE, 4'b0011, start) == 1,
+                  $sformatf("delay %0d: no single INVALIDATE of both holders", delay));
+    end
+
     // R9 in the base: a partition over its occupancy quota whose mask moves keeps working
     configure(REG_OCC_QUOTA01, 32'h0400_0002);
     for (int index = 0; index < 6; index++) begin
@@ -839,6 +1296,7 @@
     configure(REG_WAY_MASK, 32'hFFFF);
     configure(REG_OCC_QUOTA01, 32'h0400_0400);
     check_registers();
+    check_logs_clean("review_coherence");
   endtask
 
   // quotas and masks, one at a time
@@ -982,8 +1440,62 @@
     mem_wb_hold_low = 0;
     foreach (list[index]) wait_request(list[index]);
     quiesce();
+
+    // A core writeback bound for memory and a dirty victim of one partition with a writeback quota
+    // of one, at every spacing around the victim's P3, leave the other entry to another partition.
+    configure(REG_WB_QUOTA, 32'h1222);
+    configure(REG_WAY_MASK, 32'h1F2F);
+    for (int offset = -8; offset <= 8; offset++) begin
+      line_t line_a;
+      line_t line_b;
+      line_t line_y;
+      line_t line_q;
+      bench_request victim_miss;
+      bench_request other_miss;
+      longint due;
+      int set;
+      set = offset + 8;
+      line_a = line_at(850 + set, 100 + set);
+      line_b = line_at(851 + set, 130 + set);
+      line_y = line_at(852 + set, 160 + set);
+      line_q = line_at(880 + set, 130 + set);
+      read_line(0, line_a, 3, 0, missed);
+      write_bytes(1, line_a, 0, 3, random128(), 16'hFFFF);
+      read_line(0, line_b, 1, 0, missed);
+      write_bytes(1, line_b, 1, 1, random128(), 16'hFFFF);
+      read_line(2, line_y, 3, 1, missed);
+      model.local_store(line_y, 2, 20, 8'(set), cycle);
+
+      // the RECALL of the evicted line leaves its writeback waiting at the core
+      wbk_hold_low = 1;
+      read_line(3, line_at(853 + set, 160 + set), 3, 0, missed);
+      repeat (200) begin
+        if (wbk_queue.size() == 0) begin
+          @(negedge clk);
+        end
+      end
+      expect_true(wbk_queue.size() == 1, "the eviction of a unique line left no writeback at its core");
+      mem_wb_hold_low = 1;
+      due = cycle + 12;
+      victim_miss = schedule(0, OP_RD_SHARED, beat_address(line_at(854 + set, 100 + set), 0), 3, 0, 0, due);
+      while (cycle < due + offset) begin
+        @(negedge clk);
+      end
+      wbk_hold_low = 0;
+      wait_cycles(60);
+      other_miss = schedule(3, OP_RD_SHARED, beat_address(line_q, 0), 1, 0, 0, cycle + 2);
+      wait_cycles(150);
+      expect_true(read_count(line_q) == 1,
+                  $sformatf("writeback at offset %0d: a miss of partition 1 with a dirty victim waited while partition 3, with a quota of one, could hold only one entry",
+                            offset));
+      mem_wb_hold_low = 0;
+      wait_request(victim_miss);
+      wait_request(other_miss);
+      quiesce();
+    end
     configure(REG_WB_QUOTA, 32'h4444);
     configure(REG_WAY_MASK, 32'hFFFF);
     final_check(1);
     check_registers();
+    check_logs_clean("quotas");
   endtask
