@@ -20,10 +20,16 @@ SETUP_MARGIN = 0.05
 HOLD_MARGIN = 0.1
 HOLD_BUFFER_PERCENT = 30
 
+# Repair on global-route parasitics, in percent
+GROUTE_SLEW_MARGIN = 10
+GROUTE_CAP_MARGIN = 10
+
 # Routing
+GROUTE_ADJUST_METAL2 = 0.5
+GROUTE_ADJUST_METAL3 = 0.25
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_MARGIN = 30
-ANTENNA_GLOBAL_ROUNDS = 1
+ANTENNA_GLOBAL_ROUNDS = 0
 ANTENNA_ROUNDS = 3
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 ROUTE_SEED = 7
@@ -58,16 +64,20 @@ BACK_OPENROAD = taskset -c $(BACK_CPUS) $(OPENROAD)
 BACK_STAGE = BUILD=$(BACK) python3 flow/stage.py
 BACK_COMMON = flow/settings/common.mk flow/common.tcl flow/back.mk $(FUNC_SDC)
 
-.PHONY: cts route finish views back checks check-clock check-scan check-reset check-size signoff
+.PHONY: cts groute route finish views back checks check-clock check-scan check-reset check-size signoff
 
 cts: $(PLACED_STAGE)
 	@mkdir -p $(BACK)/reports
 	@$(BACK_STAGE) cts --inputs $(PLACED_ODB) $(BACK_COMMON) flow/cts.tcl \
 	  --outputs $(BACK)/9_cts.odb -- $(BACK_OPENROAD) flow/cts.tcl
 
-route: cts
-	@$(BACK_STAGE) route --after cts --inputs $(BACK_COMMON) flow/route.tcl \
-	  --outputs $(BACK)/10_route.odb -- $(BACK_OPENROAD) flow/route.tcl
+groute: cts
+	@$(BACK_STAGE) groute --after cts --inputs $(BACK_COMMON) flow/global_route.tcl \
+	  --outputs $(BACK)/10_groute.odb -- $(BACK_OPENROAD) flow/global_route.tcl
+
+route: groute
+	@$(BACK_STAGE) route --after groute --inputs $(BACK_COMMON) flow/detail_route.tcl \
+	  --outputs $(BACK)/10_route.odb -- $(BACK_OPENROAD) flow/detail_route.tcl
 
 finish: route
 	@$(BACK_STAGE) finish --after route --inputs $(BACK_COMMON) flow/finish.tcl \

@@ -25,8 +25,12 @@ proc load_stage {odb} {
 }
 
 # Signal layers and their global-route headroom
+# Clock nets keep to Metal4 and Metal5, which have a quarter of the
+# resistance of Metal2 and Metal3. The platform's clock estimate averages
+# every layer, so it is replaced by the mean of those two layers.
 proc routing_layers {} {
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+  set_wire_rc -clock -resistance 6.6E-04 -capacitance 1.26E-04
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4 0.15

@@ -149,9 +149,11 @@ for {set round 1} {$round <= 3} {incr round} {
     set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
     set x [expr {[$box xMin] / 1000.0 + ([$box xMax] - [$box xMin]) / 2000.0}]
     set y [expr {[$box yMin] / 1000.0}]
+    # Buffer and net need names of their own, or the netlist declares one
+    # name twice and no simulator reads it.
     insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins [list $pin] \
       -location [list $x $y] -buffer_name [format "macro_clock_delay_%d_%d" $round $delayed] \
-      -net_name [format "macro_clock_delay_%d_%d" $round $delayed]
+      -net_name [format "macro_clock_%d_%d" $round $delayed]
     incr delayed
   }
   puts [format "register mean %.3f ns, %d SRAM clock pins delayed" $mean $delayed]

@@ -116,6 +116,22 @@ for inst in list(data.values()) + list(check.values()) + list(tag.values()) + li
     )
     print(f"{inst.getName()} {inst.getOrient()} at {box.xMin() / dbu:.2f} {box.yMin() / dbu:.2f}")
 
+# Pockets beside the narrower check macros
+# A check macro stands on the spine side of its column, which leaves a pocket
+# on the edge side. Cells placed there reach the spine only through the gaps
+# between macros, and the pocket beside the west pins filled with port
+# registers whose wires overflowed the gaps, so no cell goes there.
+for inst in check.values():
+    box = inst.getBBox()
+    left = box.xMin() + box.xMax() < core.xMin() + core.xMax()
+    odb.dbBlockage_create(
+        block,
+        core.xMin() if left else box.xMax(),
+        max(core.yMin(), box.yMin() - units(halo)),
+        box.xMin() if left else core.xMax(),
+        min(core.yMax(), box.yMax() + units(halo)),
+    )
+
 # Rows under macros and halos go
 design.evalTclString(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
 

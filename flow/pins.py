@@ -15,6 +15,10 @@ die = block.getDieArea()
 core = block.getCoreArea()
 
 
+def units(microns):
+    return int(round(microns * dbu))
+
+
 def bit_order(name):
     match = re.match(r"(.*)\[(\d+)\]$", name)
     return (match.group(1), int(match.group(2))) if match else (name, 0)
@@ -86,9 +90,11 @@ for name, x in zip(north, spread(north, spine_left, spine_right, across)):
 for name, x in zip(south, spread(south, spine_left, spine_right, across)):
     place(name, vertical, x, die.yMin(), upright)
 
-# West and east over the middle of the edge, crossing the columns on Metal5
-low = core.yMin() + (core.yMax() - core.yMin()) // 4
-high = core.yMax() - (core.yMax() - core.yMin()) // 4
+# West and east along the whole edge, crossing the columns on Metal5
+# Spread over the column's height, the port wires drop onto the spine's
+# west side over about 1,800 um rather than into the mouths of two channels.
+low = core.yMin() + units(float(os.environ["SIDE_PIN_MARGIN"]))
+high = core.yMax() - units(float(os.environ["SIDE_PIN_MARGIN"]))
 for name, y in zip(west, spread(west, low, high, up)):
     place(name, horizontal, die.xMin(), y, flat)
 for name, y in zip(east, spread(east, low, high, up)):

@@ -12,7 +12,8 @@ sdc = ["flow/constraints/shift.sdc"]
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/8_detail.odb"
+odb = "build/back/11_final.odb"
+gds = "build/back/ucluelet_llc.gds"
 
 # Kit SRAMs
 [[macro]]

@@ -27,6 +27,7 @@ WEST_PINS = snp_* ahb_* hclk hresetn
 EAST_PINS = rst_n test_mode scan_en scan_in* scan_out*
 CLOCK_PIN = clk
 CLOCK_PIN_FROM_CORNER = 50
+SIDE_PIN_MARGIN = 100
 NORTH_SOUTH_LAYER = Metal4
 EAST_WEST_LAYER = Metal5
 
