@@ -171,6 +171,6 @@ top-level testbench, and the message and pipeline models are the two Murphi mode
        CE_INFO 0x80000015, CE_ADDR 0x001a4ad6).
      - serious
      - Open. The planned fix writes every tag with a valid code during the sweep. Until then each
-       bench run writes all 1,024 tags and pulses rst_n before its test, and the finding stands
-       in tb/pending.
+       bench run writes all 1,024 tags and pulses rst_n before its test, and the README lists
+       the finding among the open items.
      - every bench run from a random start, without the tag step
