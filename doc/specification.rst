@@ -554,7 +554,11 @@ east   rst_n, test_mode, scan_en, scan_in, scan_out, and clk within 100 um of th
 =====  ==========================================================================================
 
 The snoop and AHB-Lite port registers sit on the spine's west side, and their wires cross the west
-column on Metal5. The floorplan scripts find every object by query and derive these positions from
+column on Metal5. The west and east pins are spread along the whole edge, 100 um in from the core's
+corners, so the port wires drop onto the spine over its full height. Each check macro is narrower
+than the data macros and stands on the spine side of its column, which leaves a pocket on the edge
+side. The pockets get no cells, because cells there reach the spine only through the gaps between
+macros. The floorplan scripts find every object by query and derive these positions from
 the data flow, so the figures here are a starting point.
 
 Signals route on Metal1 to Metal5, and only Metal5 crosses the macros. The supply grid uses Metal5
@@ -705,7 +709,8 @@ the macro clock pins, if used at all, stays under 0.2 ns, because register arriv
 expected to spread by about 0.35 ns over a die of this size. The insertion limit is the tighter
 margin of the two. The state loop in the northwest corner is about 4.65 mm of Manhattan distance
 from the clock pin at the southeast corner, so the trunk must be driven at about 0.45 ns per mm to
-leave 1 ns for the last levels of the tree.
+leave 1 ns for the last levels of the tree. Clock nets route on Metal4 and Metal5 only, whose
+resistance is about a quarter of that of Metal2 and Metal3.
 
 
 Protocol models

@@ -24,6 +24,10 @@ HOLD_BUFFER_PERCENT = 30
 GROUTE_SLEW_MARGIN = 10
 GROUTE_CAP_MARGIN = 10
 
+# Timing repair on the routed database, in ns
+# Its own extraction reads up to 0.1 ns kinder than sign-off's.
+ECO_SETUP_MARGIN = 0.15
+
 # Routing
 GROUTE_ADJUST_METAL2 = 0.5
 GROUTE_ADJUST_METAL3 = 0.25
@@ -64,7 +68,7 @@ BACK_OPENROAD = taskset -c $(BACK_CPUS) $(OPENROAD)
 BACK_STAGE = BUILD=$(BACK) python3 flow/stage.py
 BACK_COMMON = flow/settings/common.mk flow/common.tcl flow/back.mk $(FUNC_SDC)
 
-.PHONY: cts groute route finish views back checks check-clock check-scan check-reset check-size signoff
+.PHONY: cts groute route eco finish views back checks check-clock check-scan check-reset check-size signoff
 
 cts: $(PLACED_STAGE)
 	@mkdir -p $(BACK)/reports
@@ -79,6 +83,14 @@ route: groute
 	@$(BACK_STAGE) route --after groute --inputs $(BACK_COMMON) flow/detail_route.tcl \
 	  --outputs $(BACK)/10_route.odb -- $(BACK_OPENROAD) flow/detail_route.tcl
 
+eco: route
+	@$(BACK_STAGE) eco --after route --inputs $(BACK_COMMON) flow/extract.tcl flow/eco_timing.tcl \
+	  --outputs $(BACK)/10_eco.odb -- sh -c 'EXTRACT_ODB=$(BACK)/10_route.odb EXTRACT_PREFIX=$(BACK)/eco_before \
+	  $(BACK_OPENROAD) flow/extract.tcl && $(BACK_OPENROAD) flow/eco_timing.tcl'
+
+# The timing repair on the routed database is not yet part of the chain.
+# Its first pass cut the total negative slack to a quarter but made the worst
+# path 0.7 ns worse at sign-off, so the final database comes from routing.
 finish: route
 	@$(BACK_STAGE) finish --after route --inputs $(BACK_COMMON) flow/finish.tcl \
 	  --outputs $(BACK)/11_final.odb $(BACK)/$(DESIGN).gds -- $(BACK_OPENROAD) flow/finish.tcl

@@ -110,3 +110,13 @@ propagated, and hold is the worse of the slow and fast corners.
      - not routed
      - 2,983,592
      - :doc:`placement_writeback_depth`
+   * - 10
+     - sign-off
+     - -1.065 (slow, extracted)
+     - -203 (slow, extracted)
+     - 20.45 (slow, extracted)
+     - +0.030 (fast, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,207,616 (cells and macros, final)
+     - :doc:`route_second_pass`
