@@ -195,3 +195,67 @@ smallest buffer barred from the slew repair, is the next step.
    * - Worst hold, fast corner (ns)
      - +0.030
      - met (every hold item passed)
+
+Final sign-off run
+------------------
+
+The final database is built from the routed one. ``signoff run signoff/ucluelet_llc.toml --record``
+on it took 48 minutes and gave the same figures as the first run on the routed database::
+
+    FAIL  electrical   11 of 19 items passed, 270 s
+    FAIL  slack        35 of 36 items passed, 271 s
+    PASS  drc          3 of 3 items passed, 2860 s
+    SIGNOFF FAIL ucluelet_llc (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+``signoff/pending`` was written after this run had started, so the run did not read it. A run of
+only the two failing checks with the pending file, ``signoff run --only slack,electrical``,
+reports both as open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow (ns)
+     - Setup typical (ns)
+     - Setup fast (ns)
+     - Hold slow (ns)
+     - Hold typical (ns)
+     - Hold fast (ns)
+   * - func
+     - -1.065 (TNS -203)
+     - +1.515
+     - +2.386
+     - +0.096
+     - +0.092
+     - +0.030
+   * - shift
+     - +20.45
+     - +24.35
+     - +26.48
+     - +0.096
+     - +0.092
+     - +0.030
+
+Other figures of the run: power 116.6 mW on the workload, IR drop 0.18% (2.2 mV), 0 DRC
+violations, 76,185 placed cells without fill, utilization 55.8% of the core in the final database.
+Sign-off's own clock figures, over the registers only, are 1.90 ns of mean latency and 0.53 ns of
+skew at the slow corner. The project's checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-clock``, over every register and SRAM clock pin
+     - insertion 2.248, 1.472 and 1.023 ns, skew 0.558, 0.382 and 0.276 ns (slow, typical, fast), pass
+   * - ``make check-scan``
+     - all nine chains flush with no wrong bit, pass
+   * - ``make check-reset``
+     - no control output unknown after reset, pass
+   * - ``make check-size``
+     - utilization 46.15% at the floorplan, pass; 67,455 cells after detailed placement against 31,000, fail
+
+Stage times on eight threads were 52 s for synthesis, 12 s for the floorplan, pins and grid,
+160 s for placement, 82 s for scan, 55 s for repair, 58 s for detailed placement, 175 s for the
+clock tree, 584 s for global route with repair, 3,073 s for detailed route with three antenna
+rounds, 17 s for the GDS and about 75 s for each corner's views.

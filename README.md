@@ -10,9 +10,12 @@ flat in IHP SG13G2 with 14 SRAM macros.
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. The whole sign-off run on the routed database of run 10 ends
-in SIGNOFF OPEN: setup at the slow corner and the electrical limits fail and stand in
-`signoff/pending`. The table gives the targets of the specification against what was measured,
+The design is **not signed off**. The whole sign-off run on the routed database of run 10
+(`signoff run signoff/ucluelet_llc.toml --record`, 48 minutes) passes 27 checks and ends in
+SIGNOFF FAIL on setup at the slow corner and the electrical limits. Both now stand in
+`signoff/pending`, which was written after that run had started. With it, `signoff run --only
+slack,electrical` reports both checks as open. `runs/signoff.csv` holds the
+figures that the run recorded, and is written by `signoff run --record`. The table gives the targets of the specification against what was measured,
 and the run that measured it. Runs are listed in `runs/index.rst`.
 
 | Target | Specification | Measured | Run |
