@@ -170,7 +170,8 @@ top-level testbench, and the message and pipeline models are the two Murphi mode
        bench run showed it, with up to about 200 errors (test=quotas, seed 11, cycle 6192:
        CE_INFO 0x80000015, CE_ADDR 0x001a4ad6).
      - serious
-     - Open. The planned fix writes every tag with a valid code during the sweep. Until then each
-       bench run writes all 1,024 tags and pulses rst_n before its test, and the README lists
-       the finding among the open items.
+     - Fixed after the RTL freeze, as its first change: in the same 256 cycles as the state sweep
+       after rst_n, every way of both tag macros is written with tag 0 and its check bits, so a
+       way that was never filled reads as a clean tag. An injection armed during the sweep waits
+       for the first fill.
      - every bench run from a random start, without the tag step

@@ -446,7 +446,9 @@ buffer and writeback buffer are emptied. The error logs, counts and occupancy ar
 lines are lost with the rest of the chip's core domain.
 
 After release the core domain writes every state word invalid, one set per cycle for 256 cycles.
-The register block keeps its values. When the synchronised "ready" level of the core domain rises,
+In the same cycles every way of both tag macros is written with tag 0 and its check bits, so a way
+that has never been filled reads as a clean tag and logs no error when a miss reserves it. The
+register block keeps its values. When the synchronised "ready" level of the core domain rises,
 it resends the configuration. req_ready, wbk_ready and mem_fill_ready rise only when the sweep is
 done and a configuration has arrived since the reset, so the first request after initialisation
 already follows the programmed masks and quotas.
@@ -487,7 +489,7 @@ assertion itself. Wide data registers have no reset, and their valid bits guard 
 of the clock gates have no reset either. Their enables come from reset registers, so they are
 correct after the first low phase of the clock, which one cycle covers. A macro access cut by the
 assertion may leave one word undefined. This is harmless, because the sweep after rst_n marks every
-line invalid.
+line invalid and rewrites every tag.
 
 The other domain needs no part of the reset. A handshake recovers by the two rules above, whatever
 cycle the reset hits. The hclk side sees every rst_n, however short, because the core domain's

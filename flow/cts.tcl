@@ -16,7 +16,8 @@ read_db $::env(PLACED_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 routing_layers
 read_constraints $::env(FUNC_SDC)
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(REPAIR_DONT_USE_CELLS)
+repair_limits
 
 # The scan enable stays free while repair_design buffers it to every clock
 # gate copy. The SDC holds it at 0 again once it is read after the tree.
@@ -112,6 +113,7 @@ detailed_placement
 # Port budgets follow the built tree
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
+repair_limits
 estimate_parasitics -placement
 
 # SRAM clock pins ahead of the registers

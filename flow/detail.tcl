@@ -2,7 +2,7 @@
 source flow/common.tcl
 load_stage 7_repair.odb
 routing_layers
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(REPAIR_DONT_USE_CELLS)
 
 detailed_placement
 optimize_mirroring

@@ -18,7 +18,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 routing_layers
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(REPAIR_DONT_USE_CELLS)
+repair_limits
 set block [ord::get_db_block]
 
 # Parasitics from the routed wires, extracted in a session of their own
@@ -96,16 +97,3 @@ if {![design_is_routed]} {
   error "nets are left unrouted"
 }
 write_db $back/10_eco.odb
-
-# Timing after the repair
-# Extraction here comes after the database is written, because it changes the
-# wires in memory.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $back/eco_after.spef
-read_spef -corner slow $back/eco_after.spef
-read_spef -corner fast $back/eco_after.spef
-report_corners "after, nominal RC"
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -scenes slow > $reports/eco_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -scenes fast > $reports/eco_hold.rpt
-file delete $back/eco_after.spef

@@ -5,7 +5,7 @@ read_liberty $::env(SLOW_LIB)
 foreach lib $::env(MACRO_SLOW_LIBS) {
   read_liberty $lib
 }
-read_db $back/10_route.odb
+read_db $::env(FINISH_ODB)
 
 # Every supply pin on its net, fill and diodes included
 global_connect

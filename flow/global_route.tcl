@@ -18,7 +18,8 @@ read_db $back/9_cts.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(REPAIR_DONT_USE_CELLS)
+repair_limits
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

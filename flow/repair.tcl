@@ -3,7 +3,8 @@ source flow/common.tcl
 load_stage 6_scan.odb
 routing_layers
 read_constraints $::env(FUNC_SDC)
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(REPAIR_DONT_USE_CELLS)
+repair_limits
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout

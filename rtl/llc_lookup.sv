@@ -1,12 +1,16 @@
 // Tag lookup. The P0 pick drives both tag macros, a fill writes the tag of its way there, and the
 // read data is registered at the macro pins at the end of P1. In P2 the four ways are corrected under
 // the (29,23) code and compared with the requested tag, and the result is registered for the state
-// loop. A way with an uncorrectable tag never matches.
+// loop. A way with an uncorrectable tag never matches. Alongside the state sweep after reset, every
+// way of every set is written with tag 0 and its check bits.
 module llc_lookup
   import llc_pkg::*;
 (
   input  logic clk,
   input  logic reset_n,
+
+  input  logic sweep_done,
+  input  logic [7:0] sweep_set,
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  pipe_op_t op_p0,
@@ -22,7 +26,11 @@ module llc_lookup
   output logic [3:0][22:0] tag_value
 );
 
+  logic sweeping;
   logic fill_write;
+  logic tag_write;
+  logic [7:0] tag_set;
+  logic inject;
   logic [22:0] write_tag;
   logic [5:0] write_check;
   logic [5:0] stored_check;
@@ -63,19 +71,29 @@ module llc_lookup
     .check(write_check)
   );
 
-  assign stored_check = write_check ^ (armed ? armed_mask : 6'd0);
+  assign stored_check = write_check ^ (inject ? armed_mask : 6'd0);
   assign write_way = {stored_check, write_tag};
   assign write_data = {6'd0, write_way, write_way};
-  assign write_mask = op_p0.fill_way[0] ? {6'd0, {29{1'b1}}, 29'd0} : {35'd0, {29{1'b1}}};
-  assign macro_enable[0] = op_p0.valid & (~fill_write | ~op_p0.fill_way[1]);
-  assign macro_enable[1] = op_p0.valid & (~fill_write | op_p0.fill_way[1]);
+
+  // tag sweep after reset
+  // Nothing issues during the sweep, so op_p0 carries tag 0, whose check bits are 0, and only the
+  // way mask and set come from the sweep. An injection armed meanwhile waits for the first fill.
+  assign sweeping = ~sweep_done;
+  assign inject = armed & ~sweeping;
+  assign tag_write = fill_write | sweeping;
+  assign tag_set = sweeping ? sweep_set : set_of(op_p0.address);
+  assign write_mask[63:58] = 6'd0;
+  assign write_mask[57:29] = {29{sweeping | op_p0.fill_way[0]}};
+  assign write_mask[28:0] = {29{sweeping | ~op_p0.fill_way[0]}};
+  assign macro_enable[0] = sweeping | (op_p0.valid & (~fill_write | ~op_p0.fill_way[1]));
+  assign macro_enable[1] = sweeping | (op_p0.valid & (~fill_write | op_p0.fill_way[1]));
 
   for (genvar m = 0; m < 2; m++) begin : tag_macro
     llc_sram_1p_256x64 tag_array (
       .clk(clk),
       .enable(macro_enable[m]),
-      .write(fill_write),
-      .address(set_of(op_p0.address)),
+      .write(tag_write),
+      .address(tag_set),
       .write_data(write_data),
       .write_mask(write_mask),
       .read_data(read_data[m])

@@ -10,6 +10,7 @@ module llc_state_loop
   input  logic reset_n,
 
   output logic sweep_done,
+  output logic [7:0] sweep_set,
 
   input  pipe_op_t op_p1,
   output pipe_op_t op_p2,
@@ -171,6 +172,7 @@ module llc_state_loop
   end
 
   assign sweep_done = ~sweeping;
+  assign sweep_set = sweep_count;
 
   // P2 and P3 operation registers
   always_ff @(posedge clk or negedge reset_n) begin

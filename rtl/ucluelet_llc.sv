@@ -97,6 +97,7 @@ module ucluelet_llc
   logic [5:0] inject_tag_mask;
   logic inject_tag_arm;
   logic sweep_done;
+  logic [7:0] sweep_set;
   logic enable;
   logic [43:0] occupancy_count;
   logic [3:0] over_quota;
@@ -460,6 +461,8 @@ module ucluelet_llc
   llc_lookup lookup (
     .clk(clk),
     .reset_n(reset_n),
+    .sweep_done(sweep_done),
+    .sweep_set(sweep_set),
     .op_p0(op_p0),
     .inject_tag_arm(inject_tag_arm),
     .inject_tag_mask(inject_tag_mask),
@@ -500,6 +503,7 @@ module ucluelet_llc
     .clk(clk),
     .reset_n(reset_n),
     .sweep_done(sweep_done),
+    .sweep_set(sweep_set),
     .op_p1(op_p1),
     .op_p2(op_p2),
     .op_p3(op_p3),

@@ -80,3 +80,10 @@ min = 1.92
 [[goal]]
 figure = "bench_read_hit_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: 46% utilization of the frozen netlist's cells and
+# macros, 3:2, gives a die of 2,980.5 x 2,000.4 um (5.962 mm2). The bound
+# leaves 0.6% for the few cells that changes with a reason may still add.
+[[goal]]
+figure = "die_area_um2"
+max = 6000000

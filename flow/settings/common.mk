@@ -19,6 +19,16 @@ MACRO_FAST_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_
 # Cells the tools never pick; the clock gate and the slow flop come only from the RTL
 DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
+# Repair never picks the smallest buffer: on a routed wire of 200 fF it took
+# over a nanosecond a stage, and its chains made the worst paths of run 10.
+REPAIR_DONT_USE_CELLS = $(DONT_USE_CELLS) sg13g2_buf_1
+
+# Slew that repair holds every net to at the slow corner, in ns
+REPAIR_MAX_SLEW = 0.8
+
+# Late derate of the state loop's logic in repair, for its 1.0 ns reserve
+STATE_LOOP_DERATE = 1.2
+
 # Runs repeat exactly only at a fixed thread count
 THREADS = 8
 

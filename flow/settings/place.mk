@@ -2,3 +2,6 @@
 PLACE_DENSITY = 0.60
 PLACE_TIMING_DRIVEN = 1
 PLACE_ROUTABILITY_DRIVEN = 0
+
+# Registers placed beside the gate that drives them, by name
+PLACE_NEAR_DRIVER = ^rsp_(data|err)\W
