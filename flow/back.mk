@@ -84,16 +84,18 @@ route: groute
 	  --outputs $(BACK)/10_route.odb -- $(BACK_OPENROAD) flow/detail_route.tcl
 
 eco: route
-	@$(BACK_STAGE) eco --after route --inputs $(BACK_COMMON) flow/extract.tcl flow/eco_timing.tcl \
+	@$(BACK_STAGE) eco --after route --inputs $(BACK_COMMON) flow/extract.tcl flow/eco_timing.tcl flow/eco_report.tcl \
 	  --outputs $(BACK)/10_eco.odb -- sh -c 'EXTRACT_ODB=$(BACK)/10_route.odb EXTRACT_PREFIX=$(BACK)/eco_before \
-	  $(BACK_OPENROAD) flow/extract.tcl && $(BACK_OPENROAD) flow/eco_timing.tcl'
+	  $(BACK_OPENROAD) flow/extract.tcl && \
+	  REPORT_ODB=$(BACK)/10_route.odb REPORT_SPEF=$(BACK)/eco_before REPORT_LABEL=before $(BACK_OPENROAD) flow/eco_report.tcl && \
+	  $(BACK_OPENROAD) flow/eco_timing.tcl && \
+	  EXTRACT_ODB=$(BACK)/10_eco.odb EXTRACT_PREFIX=$(BACK)/eco_after $(BACK_OPENROAD) flow/extract.tcl && \
+	  REPORT_ODB=$(BACK)/10_eco.odb REPORT_SPEF=$(BACK)/eco_after REPORT_LABEL=after $(BACK_OPENROAD) flow/eco_report.tcl'
 
-# The timing repair on the routed database is not yet part of the chain.
-# Its first pass cut the total negative slack to a quarter but made the worst
-# path 0.7 ns worse at sign-off, so the final database comes from routing.
-finish: route
-	@$(BACK_STAGE) finish --after route --inputs $(BACK_COMMON) flow/finish.tcl \
-	  --outputs $(BACK)/11_final.odb $(BACK)/$(DESIGN).gds -- $(BACK_OPENROAD) flow/finish.tcl
+# The final database comes from the timing repair on the routed database
+finish: eco
+	@$(BACK_STAGE) finish --after eco --inputs $(BACK_COMMON) flow/finish.tcl \
+	  --outputs $(BACK)/11_final.odb $(BACK)/$(DESIGN).gds -- env FINISH_ODB=$(BACK)/10_eco.odb $(BACK_OPENROAD) flow/finish.tcl
 
 views: $(foreach corner,$(VIEW_CORNERS),views-$(corner))
 
@@ -137,3 +139,5 @@ signoff: views
 	signoff run signoff/ucluelet_llc.toml --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
+
+include flow/handoff.mk
