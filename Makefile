@@ -83,3 +83,4 @@ clean-flow:
 run:
 	$(CMD)
 include flow/back.mk
+include flow/checks.mk
