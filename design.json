@@ -74,18 +74,18 @@
       "tb"
     ],
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=partitions +seed=3",
-      "+test=backpressure +seed=4",
-      "+test=errors +seed=5",
-      "+test=reset_core +seed=6",
-      "+test=reset_fabric +seed=7",
-      "+test=reset_minimum +seed=8",
-      "+test=review_pipeline +seed=9",
-      "+test=review_coherence +seed=10",
-      "+test=quotas +seed=11"
+      "+test=workload +seed=1 +verilator+rand+reset+2",
+      "+test=random +seed=1 +verilator+rand+reset+2",
+      "+test=random +seed=2 +verilator+rand+reset+2",
+      "+test=partitions +seed=3 +verilator+rand+reset+2",
+      "+test=backpressure +seed=4 +verilator+rand+reset+2",
+      "+test=errors +seed=5 +verilator+rand+reset+2",
+      "+test=reset_core +seed=6 +verilator+rand+reset+2",
+      "+test=reset_fabric +seed=7 +verilator+rand+reset+2",
+      "+test=reset_minimum +seed=8 +verilator+rand+reset+2",
+      "+test=review_pipeline +seed=9 +verilator+rand+reset+2",
+      "+test=review_coherence +seed=10 +verilator+rand+reset+2",
+      "+test=quotas +seed=11 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

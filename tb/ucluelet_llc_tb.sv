@@ -301,7 +301,9 @@ module ucluelet_llc_tb;
   longint last_latency;
   longint last_progress;
   int notes;
-  bit failed;
+  // Cleared at declaration, because a random start would otherwise let the report process fire
+  // before the run process clears it.
+  bit failed = 0;
   bit in_core_reset;
   longint watchdog_limit;
   longint request_age_limit;
@@ -1449,6 +1451,21 @@ module ucluelet_llc_tb;
     wait_hclk(30);
   endtask
 
+  // Error interrupts enabled for the whole run, so that an error logged with nothing injected
+  // fails at once. Bit 2 is left to the tests that set it, and hresetn clears the enable.
+  bit irq_watch = 0;
+
+  task automatic watch_irq();
+    configure(REG_IRQ_ENABLE, 32'h3);
+    irq_watch = 1;
+  endtask
+
+  always @(negedge hclk) begin
+    if (irq_watch && hresetn === 1'b1 && ahb_irq !== 1'b0 && model.registers.irq_enable[2] == 1'b0) begin
+      fail("ahb_irq asserted with no error injected");
+    end
+  end
+
   // Configuration write, then time for it to cross
   task automatic configure(bit [11:0] address, bit [31:0] value);
     ahb_write(address, value);
@@ -1490,28 +1507,6 @@ module ucluelet_llc_tb;
     #(20.0 * cycles_low);
     hresetn = 1;
     wait_hclk(3);
-  endtask
-
-  // Every tag written once, then rst_n, which clears the state but not the tag array. A miss that
-  // reserves an invalid way keeps that way's old tag, which the lookups of the set then check, so
-  // a tag never written since power-up is no codeword and would log a tag error with no fault. The
-  // random state is put back, so each run draws the same traffic as without this step.
-  task automatic prime_tags();
-    bit [63:0] saved_random;
-    saved_random = random_state;
-    no_backpressure();
-    latency_min = 4;
-    latency_max = 4;
-    for (int way = 0; way < WAYS; way++) begin
-      for (int set = 0; set < SETS; set++) begin
-        void'(new_request(set % 4, OP_RD_SHARED, beat_address(line_at(21'h1F_FF00 + way, set), 0), 0, 0, 0));
-      end
-    end
-    quiesce(8);
-    pulse_core_reset(4);
-    wait_ready();
-    traffic_defaults();
-    random_state = saved_random;
   endtask
 
   // Settings for plain traffic
@@ -1675,7 +1670,9 @@ module ucluelet_llc_tb;
     traffic_defaults();
     core_domain_clear();
     start_resets();
-    prime_tags();
+    if (test_name != "errors") begin
+      watch_irq();
+    end
     case (test_name)
       "workload": test_workload();
       "random": test_random();

@@ -1349,14 +1349,14 @@
     configure(REG_OCC_QUOTA23, 32'h0000_0004);
     ahb_read(REG_STATUS, value);
     expect_true(value[3:0] == 4'b1001, $sformatf("STATUS over_quota reads %b, expected 1001", value[3:0]));
-    configure(REG_IRQ_ENABLE, 32'h4);
+    configure(REG_IRQ_ENABLE, 32'h7);
     wait_hclk(6);
     expect_true(ahb_irq === 1'b1, "ahb_irq low with an enabled partition over quota");
     configure(REG_OCC_QUOTA23, 32'h0001_0004);
     configure(REG_OCC_QUOTA01, 32'h0400_0400);
     wait_hclk(6);
     expect_true(ahb_irq === 1'b0, "ahb_irq high with no partition over quota");
-    configure(REG_IRQ_ENABLE, 32'h0);
+    configure(REG_IRQ_ENABLE, 32'h3);
     check_status();
 
     // way masks keep partitions apart
