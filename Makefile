@@ -84,3 +84,4 @@ run:
 	$(CMD)
 include flow/back.mk
 include flow/checks.mk
+include flow/eco.mk

@@ -1,0 +1,390 @@
+# Edits of a functional change on the routed database, then an incremental route
+import json
+import os
+import time
+
+import odb
+from openroad import Design, Tech
+
+tech = Tech()
+design = Design(tech)
+back = os.environ["BACK"]
+reports = os.path.join(back, "reports")
+os.makedirs(reports, exist_ok=True)
+started = time.time()
+timings = []
+
+
+def step(label):
+    now = time.time()
+    timings.append((label, now - step.last))
+    print(f"[{now - started:7.1f} s] {label}", flush=True)
+    step.last = now
+
+
+step.last = started
+edits = json.load(open(os.environ["ECO_EDITS"]))
+design.readDb(os.environ["ECO_START_ODB"])
+block = design.getBlock()
+db = design.getDb()
+tcl = design.evalTclString
+tcl("source flow/common.tcl")
+tcl("read_libraries")
+tcl("source $::env(PLATFORM_DIR)/setRC.tcl")
+tcl("routing_layers")
+tcl("set_global_routing_layer_adjustment Metal2 $::env(GROUTE_ADJUST_METAL2)")
+tcl("set_global_routing_layer_adjustment Metal3 $::env(GROUTE_ADJUST_METAL3)")
+step("read the start database")
+
+# A change over the cell limit stops here, before the hours of routing; the
+# limit can be raised on the command line to route it anyway.
+limit = int(os.environ.get("ECO_CELL_LIMIT", "300"))
+adding = len(edits["added_cells"]) + len(edits["new_flops"])
+if adding > limit:
+    raise SystemExit(f"the change adds {adding} cells, over the limit of {limit}")
+
+# Placement before the change, to count what moves
+before = {inst.getName(): (inst.getLocation(), inst.getOrient(), inst.getMaster().getName())
+          for inst in block.getInsts()}
+fill = set(os.environ["FILL_CELLS"].split())
+
+tcl("remove_fillers")
+tcl("global_route -start_incremental")
+step("fillers out, incremental global route open")
+
+
+def net_named(name):
+    net = block.findNet(name)
+    if net is None:
+        raise SystemExit(f"no net {name} in the database")
+    return net
+
+
+def inst_named(name):
+    inst = block.findInst(name)
+    if inst is None:
+        raise SystemExit(f"no instance {name} in the database")
+    return inst
+
+
+touched = set()
+
+
+def connect(inst, pin, net):
+    iterm = inst.findITerm(pin)
+    if iterm is None:
+        raise SystemExit(f"{inst.getName()} has no pin {pin}")
+    if iterm.getNet() is not None:
+        touched.add(iterm.getNet().getName())
+    if net is None:
+        iterm.disconnect()
+    else:
+        iterm.connect(net)
+        touched.add(net.getName())
+
+
+# Scan chains: each scan flop's data comes from the flop before it, or from a scan_in port
+scan_masters = {"sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1"}
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    for bterm in net.getBTerms():
+        return bterm
+    return None
+
+
+def repeater(inst):
+    name = inst.getMaster().getName()
+    return name.startswith("sg13g2_buf") or name.startswith("sg13g2_dlygate")
+
+
+def scan_source(flop):
+    """The flop or port that feeds this flop's scan data, through buffers."""
+    net = flop.findITerm("SCD").getNet()
+    while net is not None:
+        source = driver(net)
+        if source is None:
+            return None
+        if isinstance(source, odb.dbBTerm):
+            return source.getName()
+        inst = source.getInst()
+        if inst.getMaster().getName() in scan_masters:
+            return inst.getName()
+        if not repeater(inst):
+            return None
+        net = inst.findITerm("A").getNet()
+    return None
+
+
+flops = [inst for inst in block.getInsts() if inst.getMaster().getName() in scan_masters]
+following = {}
+for flop in flops:
+    source = scan_source(flop)
+    if source is not None:
+        following[source] = flop.getName()
+chains = {}
+for port in block.getBTerms():
+    if port.getName().startswith("scan_in"):
+        members = []
+        current = following.get(port.getName())
+        while current is not None and current not in members:
+            members.append(current)
+            current = following.get(current)
+        chains[port.getName()] = members
+step(f"traced {len(chains)} scan chains of {', '.join(str(len(members)) for members in chains.values())} flops")
+
+
+def clock_port(inst):
+    net = inst.findITerm("CLK").getNet()
+    while net is not None:
+        source = driver(net)
+        if source is None:
+            return None
+        if isinstance(source, odb.dbBTerm):
+            return source.getName()
+        cell = source.getInst()
+        pin = "CLK" if cell.findITerm("GCLK") is not None else "A"
+        if cell.findITerm(pin) is None:
+            return None
+        net = cell.findITerm(pin).getNet()
+    return None
+
+
+chain_clock = {port: clock_port(inst_named(members[0])) for port, members in chains.items() if members}
+
+# New nets and cells
+for name in edits["added_nets"]:
+    odb.dbNet_create(block, name)
+created = []
+for cell in edits["added_cells"] + edits["new_flops"]:
+    master = db.findMaster(cell["master"])
+    if master is None:
+        raise SystemExit(f"no master {cell['master']}")
+    inst = odb.dbInst_create(block, master, cell["name"])
+    created.append(inst)
+    for pin, net in cell["pins"].items():
+        connect(inst, pin, net_named(net))
+step(f"added {len(created)} cells and {len(edits['added_nets'])} nets")
+
+# Reconnections; a pin given no net is left open, as the old driver of a cut net is
+for item in edits["reconnects"]:
+    net = net_named(item["net"]) if item["net"] else None
+    if item["cell"] == "port":
+        bterm = block.findBTerm(item["pin"])
+        touched.add(bterm.getNet().getName())
+        bterm.connect(net)
+        touched.add(net.getName())
+    else:
+        connect(inst_named(item["cell"]), item["pin"], net)
+step(f"reconnected {len(edits['reconnects'])} pins")
+
+# Removed flops leave their chain: the next flop takes their scan data
+for name in edits["removed_state"]:
+    inst = block.findInst(name)
+    if inst is None or inst.getMaster().getName() not in scan_masters:
+        continue
+    scan_data = inst.findITerm("SCD").getNet()
+    output = inst.findITerm("Q").getNet()
+    for iterm in list(output.getITerms()) if output else []:
+        if iterm.getMTerm().getName() == "SCD" or (repeater(iterm.getInst()) and iterm.isInputSignal()):
+            connect(iterm.getInst(), iterm.getMTerm().getName(), scan_data)
+    for members in chains.values():
+        if name in members:
+            members.remove(name)
+
+# Removed cells
+removed = 0
+for name in edits["removed_cells"] + edits["removed_diodes"]:
+    inst = block.findInst(name)
+    if inst is None:
+        continue
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND"):
+            touched.add(iterm.getNet().getName())
+    odb.dbInst_destroy(inst)
+    removed += 1
+step(f"removed {removed} cells")
+
+
+# New cells start at the mean of the cells they connect to
+def center(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+new_names = {inst.getName() for inst in created}
+position = {}
+for inst in created:
+    position[inst.getName()] = None
+for round_number in range(30):
+    for inst in created:
+        points = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK") or iterm.getMTerm().getName() in ("SCE", "SCD"):
+                continue
+            if net.getITermCount() > 40:
+                continue
+            for other in net.getITerms():
+                neighbour = other.getInst()
+                if neighbour.getName() == inst.getName():
+                    continue
+                if neighbour.getName() in new_names:
+                    if position[neighbour.getName()] is not None:
+                        points.append(position[neighbour.getName()])
+                elif neighbour.getMaster().getName() not in fill:
+                    points.append(center(neighbour))
+            for bterm in net.getBTerms():
+                for pin in bterm.getBPins():
+                    box = pin.getBBox()
+                    points.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+        if points:
+            position[inst.getName()] = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+core = block.getCoreArea()
+for inst in created:
+    x, y = position[inst.getName()] or ((core.xMin() + core.xMax()) / 2, (core.yMin() + core.yMax()) / 2)
+    inst.setLocation(int(x), int(y))
+    inst.setPlacementStatus("PLACED")
+
+# New flops: clock from the nearest leaf of their clock with room, scan at the
+# cheapest place in the shortest chain of that clock
+leaf_nets = {}
+for net in block.getNets():
+    if net.getSigType() != "CLOCK":
+        continue
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    source = driver(net)
+    if not isinstance(source, odb.dbITerm) or not source.getInst().getMaster().getName().startswith("sg13g2_buf"):
+        continue
+    flops_here = [iterm for iterm in loads if iterm.getInst().getMaster().getName() in scan_masters]
+    if flops_here:
+        leaf_nets[net.getName()] = (net, len(flops_here) == len(loads))
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+chain_report = []
+for flop in edits["new_flops"]:
+    inst = inst_named(flop["name"])
+    here = center(inst)
+    clock = flop["clock"]
+    if clock is None or clock["kind"] != "port":
+        raise SystemExit(f"{flop['name']}: clock {clock} is not a clock port, which these scripts do not serve")
+    # A leaf that clocks only flops comes first; a net that also feeds the
+    # tree below it serves where every leaf of the clock is full.
+    best = None
+    for net, pure in leaf_nets.values():
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        flops_here = [iterm.getInst() for iterm in loads if iterm.getInst().getMaster().getName() in scan_masters]
+        if len(loads) >= 8 or clock_port(flops_here[0]) != clock["name"]:
+            continue
+        spread = min(distance(here, center(inst)) for inst in flops_here)
+        rank = (not pure, spread)
+        if best is None or rank < best[0]:
+            best = (rank, net)
+    if best is None:
+        raise SystemExit(f"no leaf of {clock['name']} with room for {flop['name']}")
+    connect(inst, "CLK", best[1])
+    leaf = best[1].getName()
+
+    candidates = [port for port, clock_name in chain_clock.items() if clock_name == clock["name"]]
+    port = min(candidates, key=lambda port: len(chains[port]))
+    members = chains[port]
+    choice = None
+    for index in range(len(members) - 1):
+        previous = inst_named(members[index])
+        following_flop = inst_named(members[index + 1])
+        data = following_flop.findITerm("D").getNet()
+        if data is not None and data == previous.findITerm("Q").getNet():
+            continue
+        cost = distance(center(previous), here) + distance(here, center(following_flop)) - \
+            distance(center(previous), center(following_flop))
+        if choice is None or cost < choice[0]:
+            choice = (cost, index)
+    index = choice[1]
+    following_flop = inst_named(members[index + 1])
+    scan_data = following_flop.findITerm("SCD").getNet()
+    connect(inst, "SCD", scan_data)
+    connect(following_flop, "SCD", inst.findITerm("Q").getNet())
+    enables = [inst_named(members[index]).findITerm("SCE").getNet(), following_flop.findITerm("SCE").getNet()]
+    connect(inst, "SCE", min(enables, key=lambda net: net.getITermCount()))
+    members.insert(index + 1, flop["name"])
+    chain_report.append(f"{flop['name']}: clock leaf {leaf}, {port} after {members[index]}")
+for line in chain_report:
+    print(line)
+step(f"clocked and stitched {len(edits['new_flops'])} new flops")
+
+# Legalise the new cells only
+held = []
+for inst in block.getInsts():
+    if inst.getName() in new_names:
+        continue
+    status = inst.getPlacementStatus()
+    if status == "PLACED":
+        inst.setPlacementStatus("LOCKED")
+        held.append(inst)
+tcl("detailed_placement")
+for inst in held:
+    inst.setPlacementStatus("PLACED")
+tcl("check_placement -verbose")
+tcl("global_connect")
+step("placed the new cells with every other cell locked")
+
+moved = []
+for inst in block.getInsts():
+    name = inst.getName()
+    if name in before and (inst.getLocation(), inst.getOrient()) != before[name][:2]:
+        moved.append(name)
+for inst in created:
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND"):
+            touched.add(iterm.getNet().getName())
+
+# Wires of every touched net go, and the router lays them again
+destroyed = 0
+for name in sorted(touched):
+    net = block.findNet(name)
+    if net is None:
+        continue
+    wire = net.getWire()
+    if wire is not None:
+        odb.dbWire_destroy(wire)
+        destroyed += 1
+tcl(f"global_route -end_incremental -congestion_report_file {reports}/congestion_eco.rpt")
+step(f"global route of {destroyed} touched nets")
+
+route_options = (f"-output_drc {reports}/eco_drc.rpt -or_seed $::env(ROUTE_SEED) "
+                 f"-droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1")
+tcl(f"detailed_route {route_options}")
+step("detailed route")
+
+# Diodes and fill follow in a session of their own, because repair_antennas
+# crashed here on a database whose cells this session had removed.
+if tcl("design_is_routed") != "1":
+    raise SystemExit("nets are left unrouted")
+design.writeDb(os.path.join(back, "10_detail.odb"))
+step("routed database before diodes and fill")
+
+# Counts: new and moved cells, fill aside
+moved = [name for name in moved if before[name][2] not in fill]
+summary = {
+    "cells_added": len(created),
+    "logic_added": len(edits["added_cells"]),
+    "flops_added": len(edits["new_flops"]),
+    "cells_moved": len(moved),
+    "cells_removed": removed,
+    "nets_rerouted": destroyed,
+    "scan": chain_report,
+    "chains": {port: len(members) for port, members in chains.items()},
+    "seconds": {label: round(seconds) for label, seconds in timings},
+}
+with open(os.path.join(reports, "eco_summary.json"), "w") as handle:
+    json.dump(summary, handle, indent=1)
+print(json.dumps({key: value for key, value in summary.items() if key not in ("scan",)}, indent=1))
+if summary["cells_added"] + summary["cells_moved"] > limit:
+    print(f"cells added and moved: {summary['cells_added'] + summary['cells_moved']}, over the limit of {limit}")
