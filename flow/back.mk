@@ -13,6 +13,12 @@ CLOCK_GATES = sg13g2_slgcp_1
 CTS_GATE_GROUP = 4
 CTS_GATE_SPAN = 40
 MACRO_LEAD = 0.15
+
+# Legal sites within this far, x and y in um
+# The channels between SRAM pairs have six rows between the halos, two of
+# them held by read registers. A clock gate copy or buffer added there may
+# find its nearest free site beyond the halo or in the spine.
+PLACE_MAX_DISPLACEMENT = 1000 400
 MACRO_CLOCK_BUFFER = sg13g2_buf_2
 
 # Repair after the tree, in ns
@@ -51,7 +57,7 @@ MACRO_TYP_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25
 INSERTION_LIMIT = 3.0
 SKEW_LIMIT = 0.6
 LEAD_LIMIT = 0.2
-CELLS_PLANNED = 31000
+CELLS_PLANNED = 69500
 CELLS_TOLERANCE_PCT = 10
 MACROS_PLANNED = 14
 UTILIZATION_PCT = 46
@@ -92,10 +98,13 @@ eco: route
 	  EXTRACT_ODB=$(BACK)/10_eco.odb EXTRACT_PREFIX=$(BACK)/eco_after $(BACK_OPENROAD) flow/extract.tcl && \
 	  REPORT_ODB=$(BACK)/10_eco.odb REPORT_SPEF=$(BACK)/eco_after REPORT_LABEL=after $(BACK_OPENROAD) flow/eco_report.tcl'
 
-# The final database comes from the timing repair on the routed database
-finish: eco
-	@$(BACK_STAGE) finish --after eco --inputs $(BACK_COMMON) flow/finish.tcl \
-	  --outputs $(BACK)/11_final.odb $(BACK)/$(DESIGN).gds -- env FINISH_ODB=$(BACK)/10_eco.odb $(BACK_OPENROAD) flow/finish.tcl
+# The timing repair on the routed database stays out of the chain. On run 11
+# it fixed the fast-corner hold misses (-0.011 ns) but its delay cells on the
+# tag write data took setup from +0.109 to -0.258 ns and the tag macros' input
+# slew to 1.16 ns, so the final database comes from routing.
+finish: route
+	@$(BACK_STAGE) finish --after route --inputs $(BACK_COMMON) flow/finish.tcl \
+	  --outputs $(BACK)/11_final.odb $(BACK)/$(DESIGN).gds -- env FINISH_ODB=$(BACK)/10_route.odb $(BACK_OPENROAD) flow/finish.tcl
 
 views: $(foreach corner,$(VIEW_CORNERS),views-$(corner))
 

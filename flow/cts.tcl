@@ -85,7 +85,7 @@ puts "added $copies clock gate copies"
 global_connect
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 
 # Trees for clk and hclk
 # Liberty limits every net to a fanout of 8, clock nets too, so leaf clusters
@@ -108,7 +108,7 @@ clock_tree_synthesis -clk_nets $roots -sink_clustering_enable \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -no_insertion_delay -repair_clock_nets
-detailed_placement
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1
@@ -160,7 +160,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   puts [format "register mean %.3f ns, %d SRAM clock pins delayed" $mean $delayed]
   if {!$delayed} break
-  detailed_placement
+  detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
   estimate_parasitics -placement
 }
 
@@ -174,7 +174,7 @@ report_worst_slack -min
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
-detailed_placement
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 check_placement -verbose
 optimize_mirroring
 

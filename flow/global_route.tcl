@@ -147,7 +147,7 @@ report_tns -digits 3
 # legalised and its nets routed again incrementally.
 repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN)
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
@@ -156,7 +156,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 check_placement -verbose
 

@@ -10,14 +10,19 @@ buffer_ports
 repair_tie_fanout -separation 5 -max_fanout 8 [get_lib_pins sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 -max_fanout 8 [get_lib_pins sg13g2_tiehi/L_HI]
 
-# Read registers beside their SRAM pins
+# Read buffers beside the SRAM pins
 # An SRAM output may drive 64 fF at the typical and fast corners, and a read
-# register placed by the data flow sat up to 350 um away. Each register that
-# alone loads an output pin goes across the halo from it, alternate bits in
-# two rows, and is held there while the rest is placed around it.
+# register placed by the data flow sat up to 350 um away. Each output pin
+# whose only load is a register gets a buffer across the halo from it,
+# alternate bits in two rows, held there while the rest is placed. Registers
+# moved there instead filled the channels, and the clock gate copies that
+# legalisation pushed out of them clocked their registers 0.9 ns late.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set buffer_master [[ord::get_db] findMaster $::env(READ_BUFFER)]
+set height [$buffer_master getHeight]
+set width [$buffer_master getWidth]
 set pinned {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
@@ -38,21 +43,34 @@ foreach macro [$block getInsts] {
     set master [$register getMaster]
     if {![regexp {dfrbp} [$master getName]] || [[lindex $loads 0] getMTerm] ne [$master findMTerm D]} continue
     lassign [$iterm getAvgXY] found x y
-    set height [$master getHeight]
     set row [expr {$bit % 2}]
     if {$y - [$box yMin] < [$box yMax] - $y} {
       set y [expr {[$box yMin] - $halo - (1 + $row) * $height}]
     } else {
       set y [expr {[$box yMax] + $halo + $row * $height}]
     }
-    set x [expr {max([$box xMin], min([$box xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
-    $register setLocation $x $y
-    $register setPlacementStatus FIRM
-    lappend pinned $register
+    set x [expr {max([$box xMin], min([$box xMax] - $width, $x - $width / 2))}]
+    set index [llength $pinned]
+    insert_buffer -buffer_cell $::env(READ_BUFFER) -load_pins [get_pins "[$register getName]/D"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name read_buffer_$index -net_name read_data_$index
+    set buffer NULL
+    foreach other [[[$register findITerm D] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set buffer [$other getInst]
+      }
+    }
+    if {$buffer eq "NULL" || [$buffer getMaster] ne $buffer_master} {
+      error "no read buffer in front of [$register getName]"
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    lappend pinned $buffer
     incr bit
   }
 }
-puts "[llength $pinned] read registers placed beside their SRAM pins"
+puts "[llength $pinned] read buffers placed beside their SRAM pins"
 
 # Port buffers at their pins
 # Left free, an output buffer sat beside its register and drove the whole way

@@ -31,6 +31,7 @@ KINDS = [
     ("clock buffers and inverters", {"name": r"^(clkbuf_|clkload\d|macro_clock_delay_)"}),
     ("hold cells", {"name": r"^hold\d+$"}),
     ("port buffers", {"name": r"^(input|output)\d+$|^scan_(in|out)_\d+_buffer$"}),
+    ("SRAM read buffers", {"name": r"^read_buffer_\d+$"}),
     ("repair buffers",
      {"name": r"^(place|rebuffer|fanout|split|wire|max_cap|max_length|load_slew)\d+$"}),
     ("logic", {"name": r"^_\d+_$"}),
