@@ -608,9 +608,10 @@ def database_twins(generic_nets, netlist_side, values, label):
     pairs = []
     for net in generic_nets:
         value = values.get(net, 0)
-        for old_net in old_index.get(value, [])[:8]:
+        # A register or port output also feeds logic that keeps its function, so it is never cut
+        for old_net in [old_net for old_net in old_index.get(value, []) if is_logic(old, old_net)][:8]:
             pairs.append((net, old_net, False))
-        for old_net in old_index.get(MASK ^ value, [])[:8]:
+        for old_net in [old_net for old_net in old_index.get(MASK ^ value, []) if is_logic(old, old_net)][:8]:
             pairs.append((net, old_net, True))
     result = miter.prove([((*netlist_side, net), (*OLD, old_net), complemented)
                           for net, old_net, complemented in pairs], label)
