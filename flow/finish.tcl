@@ -8,7 +8,20 @@ foreach lib $::env(MACRO_SLOW_LIBS) {
 read_db $::env(FINISH_ODB)
 
 # Every supply pin on its net, fill and diodes included
+# global_connect passes over cells marked dont_touch, such as the SRAM read
+# buffers, so the mark is lifted while it runs.
+set untouchable {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouchable $inst
+  }
+}
 global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
+puts "[llength $untouchable] dont_touch cells connected to their supplies"
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }

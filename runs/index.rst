@@ -120,3 +120,13 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (router and DRC deck)
      - 3,207,616 (cells and macros, final)
      - :doc:`route_second_pass`
+   * - 11
+     - sign-off
+     - +0.109 (slow, extracted)
+     - 0.00 (slow, extracted)
+     - 22.64 (slow, extracted)
+     - -0.017 (fast, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,301,629 (cells and macros, final)
+     - :doc:`route_closure`
