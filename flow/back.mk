@@ -34,6 +34,16 @@ GROUTE_CAP_MARGIN = 10
 # Its own extraction reads up to 0.1 ns kinder than sign-off's.
 ECO_SETUP_MARGIN = 0.15
 
+# Pin fix on the routed database, in ns
+# A delay cell adds about 0.35 ns at the slow corner, so a hold endpoint
+# needs FIX_HOLD_SETUP_MARGIN of setup slack to take one. SRAM inputs over
+# FIX_SRAM_SLEW get a buffer, 55 ps inside the macros' 0.595 ns limit.
+FIX_HOLD_MARGIN = 0.04
+FIX_HOLD_SETUP_MARGIN = 1.5
+FIX_HOLD_CELL = sg13g2_dlygate4sd1_1
+FIX_SRAM_SLEW = 0.54
+FIX_SLEW_BUFFER = sg13g2_buf_4
+
 # Routing
 GROUTE_ADJUST_METAL2 = 0.5
 GROUTE_ADJUST_METAL3 = 0.25
@@ -74,7 +84,7 @@ BACK_OPENROAD = taskset -c $(BACK_CPUS) $(OPENROAD)
 BACK_STAGE = BUILD=$(BACK) python3 flow/stage.py
 BACK_COMMON = flow/settings/common.mk flow/common.tcl flow/back.mk $(FUNC_SDC)
 
-.PHONY: cts groute route eco finish views back checks check-clock check-scan check-reset check-size signoff
+.PHONY: cts groute route eco fix finish views back checks check-clock check-scan check-reset check-size signoff
 
 cts: $(PLACED_STAGE)
 	@mkdir -p $(BACK)/reports
@@ -101,10 +111,23 @@ eco: route
 # The timing repair on the routed database stays out of the chain. On run 11
 # it fixed the fast-corner hold misses (-0.011 ns) but its delay cells on the
 # tag write data took setup from +0.109 to -0.258 ns and the tag macros' input
-# slew to 1.16 ns, so the final database comes from routing.
-finish: route
-	@$(BACK_STAGE) finish --after route --inputs $(BACK_COMMON) flow/finish.tcl \
-	  --outputs $(BACK)/11_final.odb $(BACK)/$(DESIGN).gds -- env FINISH_ODB=$(BACK)/10_route.odb $(BACK_OPENROAD) flow/finish.tcl
+# slew to 1.16 ns. The fix below edits only the listed pins.
+fix: route
+	@$(BACK_STAGE) fix --after route --inputs $(BACK_COMMON) $(SHIFT_SDC) flow/extract.tcl \
+	  flow/route_fix_select.tcl flow/route_fix.tcl --outputs $(BACK)/10_fix.odb -- sh -c '\
+	  rm -f $(BACK)/reports/fix_*_*.txt && \
+	  EXTRACT_ODB=$(BACK)/10_route.odb EXTRACT_PREFIX=$(BACK)/fix_before $(BACK_OPENROAD) flow/extract.tcl && \
+	  for mode in func shift; do \
+	    FIX_CORNER=fast FIX_MODE=$$mode FIX_ODB=$(BACK)/10_route.odb FIX_SPEF_PREFIX=$(BACK)/fix_before \
+	      $(BACK_OPENROAD) flow/route_fix_select.tcl || exit 1; \
+	  done && \
+	  FIX_CORNER=slow FIX_MODE=func FIX_ODB=$(BACK)/10_route.odb FIX_SPEF_PREFIX=$(BACK)/fix_before \
+	    $(BACK_OPENROAD) flow/route_fix_select.tcl && \
+	  FIX_ODB=$(BACK)/10_route.odb $(BACK_OPENROAD) flow/route_fix.tcl'
+
+finish: fix
+	@$(BACK_STAGE) finish --after fix --inputs $(BACK_COMMON) flow/finish.tcl \
+	  --outputs $(BACK)/11_final.odb $(BACK)/$(DESIGN).gds -- env FINISH_ODB=$(BACK)/10_fix.odb $(BACK_OPENROAD) flow/finish.tcl
 
 views: $(foreach corner,$(VIEW_CORNERS),views-$(corner))
 
@@ -145,7 +168,7 @@ checks: check-clock check-scan check-reset check-size
 signoff: views
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
-	signoff run signoff/ucluelet_llc.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/ucluelet_llc.toml --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
