@@ -13,7 +13,7 @@ OPENROAD = openroad -no_init -exit -threads $(THREADS)
 OPENROAD_PYTHON = openroad -python -no_init -exit -threads $(THREADS)
 COMMON = flow/settings/common.mk flow/common.tcl
 
-.PHONY: ci synth floorplan pins grid place scan repair detail flow picture ci-flow check-floorplan model clean-flow run
+.PHONY: ci synth floorplan pins grid place scan repair detail flow picture fix-picture ci-flow check-floorplan model clean-flow run
 
 synth:
 	@mkdir -p $(BUILD)/reports
@@ -65,6 +65,12 @@ check-floorplan: scan
 PICTURE ?= $(BUILD)/reports/placed.png
 picture: detail
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/8_detail.def -rd picture=$(PICTURE) -rd width=1600 -rd height=1080
+
+# Picture of the cells that the routed-database fix added
+FIX_PICTURE ?= build/back/reports/route_fix.png
+fix-picture: finish
+	klayout -zz -r flow/fix_picture.py -rd def_file=build/back/$(DESIGN).def -rd picture=$(FIX_PICTURE) \
+	  -rd width=1500 -rd height=1010 -rd macro_lefs="$(MACRO_LEFS)"
 
 # Checks of every landing: lock, design, bench, and the flow through global placement
 ci:

@@ -130,3 +130,13 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (router and DRC deck)
      - 3,301,629 (cells and macros, final)
      - :doc:`route_closure`
+   * - 12
+     - sign-off
+     - +0.115 (slow, extracted)
+     - 0.00 (slow, extracted)
+     - 22.64 (slow, extracted)
+     - +0.023 (fast, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,304,478 (cells and macros, final)
+     - :doc:`route_fix`
