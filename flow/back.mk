@@ -164,12 +164,14 @@ check-size: $(PLACED_STAGE)
 
 checks: check-clock check-scan check-reset check-size
 
-# Rebuild to GDS, then the sign-off run and the project's own checks
+# Rebuild to GDS, then the sign-off run and the project's own checks, for the
+# base and for each change after freeze
 signoff: views
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
 	signoff run signoff/ucluelet_llc.toml --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k signoff-eco1 signoff-eco2 || status=1; \
 	exit $$status
 
 include flow/handoff.mk

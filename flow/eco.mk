@@ -49,14 +49,95 @@ eco1 eco2: %: %-source
 	    --synth $(ECO_BUILD)/$@/synth.json --generic-old $(ECO_BUILD)/$@/generic_before.json \
 	    --generic-new $(ECO_BUILD)/$@/generic_after.json --prefix $@ --work $(ECO_BUILD)/$@/proofs \
 	    --edits $(ECO_BUILD)/$@/edits.json'
-	@BUILD=$(ECO_BUILD)/$@ $(STAGE) apply --after locate --inputs $(BACK_COMMON) flow/eco/apply.py flow/eco/antenna.tcl \
+	@BUILD=$(ECO_BUILD)/$@ $(STAGE) apply --after locate --inputs $(BACK_COMMON) flow/eco/apply.py \
+	  --outputs $(ECO_BUILD)/$@/10_detail.odb -- env BACK=$(ECO_BUILD)/$@ ECO_START_ODB=$(ECO_START_$@) \
+	  ECO_EDITS=$(ECO_BUILD)/$@/edits.json ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) $(BACK_OPENROAD_PYTHON) flow/eco/apply.py
+	@BUILD=$(ECO_BUILD)/$@ $(STAGE) antenna --after apply --inputs $(BACK_COMMON) flow/eco/antenna.tcl \
 	  --outputs $(ECO_BUILD)/$@/10_route.odb -- sh -c '\
-	  BACK=$(ECO_BUILD)/$@ ECO_START_ODB=$(ECO_START_$@) ECO_EDITS=$(ECO_BUILD)/$@/edits.json \
-	    ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) $(BACK_OPENROAD_PYTHON) flow/eco/apply.py && \
-	  BACK=$(ECO_BUILD)/$@ $(BACK_OPENROAD) flow/eco/antenna.tcl'
-	@BUILD=$(ECO_BUILD)/$@ $(STAGE) finish --after apply --inputs $(BACK_COMMON) flow/finish.tcl \
+	  BACK=$(ECO_BUILD)/$@ $(BACK_OPENROAD) flow/eco/antenna.tcl || \
+	  BACK=$(ECO_BUILD)/$@ ANTENNA_BY_HAND=1 $(BACK_OPENROAD) flow/eco/antenna.tcl'
+	@BUILD=$(ECO_BUILD)/$@ $(STAGE) finish --after antenna --inputs $(BACK_COMMON) flow/finish.tcl \
 	  --outputs $(ECO_BUILD)/$@/11_final.odb $(ECO_BUILD)/$@/$(DESIGN).gds -- env BACK=$(ECO_BUILD)/$@ \
 	  FINISH_ODB=$(ECO_BUILD)/$@/10_route.odb $(BACK_OPENROAD) flow/finish.tcl
 	@python3 -c 'import json; summary = json.load(open("$(ECO_BUILD)/$@/reports/eco_summary.json")); \
-	  print("$@:", ", ".join(f"{key} {summary[key]}" for key in ("cells_added", "cells_moved", "cells_removed", "nets_rerouted")))'
+	  print("$@:", ", ".join(f"{key} {summary[key]}" for key in ("cells_added", "cells_moved", "cells_removed", \
+	  "nets_rerouted", "router_violations")))'
 	@cat $(ECO_BUILD)/$@/reports/eco_antenna.txt
+
+ECO_LEVELS = eco1 eco2
+
+# Views of a revision, one session a corner as for the base
+ECO_VIEWS = $(foreach level,$(ECO_LEVELS),$(addprefix $(level)-views-,$(VIEW_CORNERS)))
+.PHONY: eco1-views eco2-views $(ECO_VIEWS)
+
+$(addprefix eco1-views-,$(VIEW_CORNERS)): eco1-views-%: eco1
+$(addprefix eco2-views-,$(VIEW_CORNERS)): eco2-views-%: eco2
+$(ECO_VIEWS):
+	@BUILD=$(ECO_BUILD)/$(firstword $(subst -, ,$@)) $(STAGE) views-$(lastword $(subst -, ,$@)) --after finish \
+	  --inputs $(BACK_COMMON) $(SHIFT_SDC) flow/views.tcl \
+	  --outputs $(ECO_BUILD)/$(firstword $(subst -, ,$@))/views/$(DESIGN)_$(lastword $(subst -, ,$@)).lib \
+	  $(ECO_BUILD)/$(firstword $(subst -, ,$@))/views/$(DESIGN)_$(lastword $(subst -, ,$@)).spef -- \
+	  env BACK=$(ECO_BUILD)/$(firstword $(subst -, ,$@)) VIEW_CORNER=$(lastword $(subst -, ,$@)) \
+	  $(BACK_OPENROAD) flow/views.tcl
+
+eco1-views eco2-views: %-views: $(foreach corner,$(VIEW_CORNERS),%-views-$(corner))
+
+# Project checks on a revision's own database, netlist and views
+.PHONY: $(foreach check,clock scan reset loop eco-size,$(foreach level,$(ECO_LEVELS),check-$(check)-$(level))) \
+  check-eco-size checks-eco1 checks-eco2 signoff-eco1 signoff-eco2 signoff-run-eco1 signoff-run-eco2
+
+check-clock-eco1 check-clock-eco2: check-clock-%: %-views
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  case $$corner in \
+	    slow) cell=$(SLOW_LIB); macros="$(MACRO_SLOW_LIBS)";; \
+	    typ) cell=$(TYP_LIB); macros="$(MACRO_TYP_LIBS)";; \
+	    fast) cell=$(FAST_LIB); macros="$(MACRO_FAST_LIBS)";; \
+	  esac; \
+	  CORNER=$$corner CELL_LIB=$$cell MACRO_LIBS="$$macros" ODB=$(ECO_BUILD)/$*/11_final.odb SDC=$(FUNC_SDC) \
+	    SPEF=$(ECO_BUILD)/$*/views/$(DESIGN)_$$corner.spef $(BACK_OPENROAD) flow/checks/clock_tree.tcl \
+	    > $(ECO_BUILD)/$*/reports/clock_$$corner.log 2>&1 || status=1; \
+	  sed -n '/register and/,$$p' $(ECO_BUILD)/$*/reports/clock_$$corner.log; \
+	done; exit $$status
+
+# Chains are traced again on the revision, since the change stitches new flops in
+check-scan-eco1 check-scan-eco2: check-scan-%: %
+	CHAINS_ODB=$(ECO_BUILD)/$*/11_final.odb CHAIN_REPORT=$(ECO_BUILD)/$*/reports/scan_chains.txt \
+	  $(BACK_OPENROAD_PYTHON) flow/eco/chains.py
+	NETLIST=$(ECO_BUILD)/$*/$(DESIGN).v CHAIN_REPORT=$(ECO_BUILD)/$*/reports/scan_chains.txt \
+	  WORK=$(ECO_BUILD)/$*/scan python3 flow/checks/scan_shift.py
+
+check-reset-eco1 check-reset-eco2: check-reset-%: %
+	NETLIST=$(ECO_BUILD)/$*/$(DESIGN).v WORK=$(ECO_BUILD)/$*/reset python3 flow/checks/reset_state.py
+
+check-loop-eco1 check-loop-eco2: check-loop-%: %-views-slow
+	STATE_LOOP_LIBS="$(SLOW_LIB) $(MACRO_SLOW_LIBS)" STATE_LOOP_ODB=$(ECO_BUILD)/$*/11_final.odb \
+	  STATE_LOOP_SPEF=$(ECO_BUILD)/$*/views/$(DESIGN)_slow.spef STATE_LOOP_SDC=$(FUNC_SDC) \
+	  $(BACK_OPENROAD) flow/checks/state_loop.tcl > $(ECO_BUILD)/$*/reports/state_loop.log 2>&1; \
+	  status=$$?; grep -v '^\[' $(ECO_BUILD)/$*/reports/state_loop.log | sed -n '/^state loop:/,/^Startpoint/p;/^loop cells/,$$p'; \
+	  exit $$status
+
+# A summary may be given by hand, for instance a case from tests/cases
+ECO_SUMMARY = $(ECO_BUILD)/$*/reports/eco_summary.json
+check-eco-size-eco1 check-eco-size-eco2: check-eco-size-%:
+	python3 flow/eco/size_check.py $(ECO_SUMMARY) $(ECO_CELL_LIMIT)
+
+check-eco-size: check-eco-size-eco1 check-eco-size-eco2
+
+checks-eco1 checks-eco2: checks-%: check-clock-% check-scan-% check-reset-% check-loop-% check-eco-size-%
+
+# Sign-off of a revision runs in its patched copy, whose configuration names
+# the copy's design.json and reaches the databases through a link named build.
+# The [frozen] exceptions are written there from the revision's edit list.
+ECO_SIGNOFF_OUT = $(ECO_ROOT)/signoff/$(DESIGN)_$*
+signoff-run-eco1 signoff-run-eco2: signoff-run-%: %-views
+	@ln -sfn $(ECO_ROOT) $(ECO_BUILD)/$*/src/build
+	@cd $(ECO_BUILD)/$*/src && python3 $(CURDIR)/flow/eco/frozen_table.py $* $(realpath $(ECO_START_$*))
+	@mkdir -p $(dir $(ECO_SIGNOFF_OUT))
+	cd $(ECO_BUILD)/$*/src && signoff run signoff/$(DESIGN)_$*.toml --out $(ECO_SIGNOFF_OUT)
+
+signoff-eco1 signoff-eco2: signoff-%: %-views
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run-$* || status=1; \
+	$(MAKE) -k --no-print-directory checks-$* || status=1; \
+	exit $$status

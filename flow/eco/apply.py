@@ -1,6 +1,7 @@
 # Edits of a functional change on the routed database, then an incremental route
 import json
 import os
+import re
 import time
 
 import odb
@@ -36,12 +37,11 @@ tcl("set_global_routing_layer_adjustment Metal2 $::env(GROUTE_ADJUST_METAL2)")
 tcl("set_global_routing_layer_adjustment Metal3 $::env(GROUTE_ADJUST_METAL3)")
 step("read the start database")
 
-# A change over the cell limit stops here, before the hours of routing; the
-# limit can be raised on the command line to route it anyway.
+# A change over the cell limit is still built, so that its revision can be
+# judged; make check-eco-size fails on the count written below.
 limit = int(os.environ.get("ECO_CELL_LIMIT", "300"))
 adding = len(edits["added_cells"]) + len(edits["new_flops"])
-if adding > limit:
-    raise SystemExit(f"the change adds {adding} cells, over the limit of {limit}")
+print(f"cells to add: {adding} against the limit of {limit}", flush=True)
 
 # Placement before the change, to count what moves
 before = {inst.getName(): (inst.getLocation(), inst.getOrient(), inst.getMaster().getName())
@@ -251,17 +251,42 @@ for inst in created:
 
 # New flops: clock from the nearest leaf of their clock with room, scan at the
 # cheapest place in the shortest chain of that clock
+def plain(name):
+    return name.replace("\\", "")
+
+
+def clock_source(net):
+    """The port or clock gate above a clock net, through the tree's buffers.
+    Copies of a gate that the tree made count as the gate."""
+    while net is not None:
+        source = driver(net)
+        if source is None:
+            return None
+        if isinstance(source, odb.dbBTerm):
+            return ("port", source.getName())
+        cell = source.getInst()
+        if cell.findITerm("GCLK") is not None:
+            return ("gate", re.sub(r"_copy\d+$", "", plain(cell.getName())))
+        if not repeater(cell):
+            return None
+        net = cell.findITerm("A").getNet()
+    return None
+
+
 leaf_nets = {}
 for net in block.getNets():
-    if net.getSigType() != "CLOCK":
+    source = driver(net)
+    if not isinstance(source, odb.dbITerm):
+        continue
+    cell = source.getInst()
+    gated = source.getMTerm().getName() == "GCLK"
+    if not gated and (net.getSigType() != "CLOCK" or not cell.getMaster().getName().startswith("sg13g2_buf")):
         continue
     loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-    source = driver(net)
-    if not isinstance(source, odb.dbITerm) or not source.getInst().getMaster().getName().startswith("sg13g2_buf"):
-        continue
-    flops_here = [iterm for iterm in loads if iterm.getInst().getMaster().getName() in scan_masters]
+    flops_here = [iterm for iterm in loads
+                  if iterm.getInst().getMaster().getName() in scan_masters and iterm.getMTerm().getName() == "CLK"]
     if flops_here:
-        leaf_nets[net.getName()] = (net, len(flops_here) == len(loads))
+        leaf_nets[net.getName()] = (net, len(flops_here) == len(loads), clock_source(net))
 
 
 def distance(first, second):
@@ -273,15 +298,18 @@ for flop in edits["new_flops"]:
     inst = inst_named(flop["name"])
     here = center(inst)
     clock = flop["clock"]
-    if clock is None or clock["kind"] != "port":
-        raise SystemExit(f"{flop['name']}: clock {clock} is not a clock port, which these scripts do not serve")
+    if clock is None or clock["kind"] not in ("port", "gate"):
+        raise SystemExit(f"{flop['name']}: clock {clock} is neither a clock port nor a clock gate")
+    wanted = (clock["kind"], plain(clock["name"]))
     # A leaf that clocks only flops comes first; a net that also feeds the
     # tree below it serves where every leaf of the clock is full.
     best = None
-    for net, pure in leaf_nets.values():
+    for net, pure, source in leaf_nets.values():
+        if source != wanted:
+            continue
         loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
         flops_here = [iterm.getInst() for iterm in loads if iterm.getInst().getMaster().getName() in scan_masters]
-        if len(loads) >= 8 or clock_port(flops_here[0]) != clock["name"]:
+        if len(loads) >= 8:
             continue
         spread = min(distance(here, center(inst)) for inst in flops_here)
         rank = (not pure, spread)
@@ -292,7 +320,11 @@ for flop in edits["new_flops"]:
     connect(inst, "CLK", best[1])
     leaf = best[1].getName()
 
-    candidates = [port for port, clock_name in chain_clock.items() if clock_name == clock["name"]]
+    # A gated flop joins a chain of the port above its gate
+    root = clock_port(inst)
+    candidates = [port for port, clock_name in chain_clock.items() if clock_name == root]
+    if not candidates:
+        raise SystemExit(f"no scan chain of {root} for {flop['name']}")
     port = min(candidates, key=lambda port: len(chains[port]))
     members = chains[port]
     choice = None
@@ -361,7 +393,11 @@ step(f"global route of {destroyed} touched nets")
 route_options = (f"-output_drc {reports}/eco_drc.rpt -or_seed $::env(ROUTE_SEED) "
                  f"-droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1")
 tcl(f"detailed_route {route_options}")
-step("detailed route")
+drc_report = os.path.join(reports, "eco_drc.rpt")
+if not os.path.exists(drc_report):
+    raise SystemExit(f"the router wrote no {drc_report}")
+violations = sum(1 for line in open(drc_report) if line.startswith("violation type"))
+step(f"detailed route, {violations} violations left")
 
 # Diodes and fill follow in a session of their own, because repair_antennas
 # crashed here on a database whose cells this session had removed.
@@ -378,7 +414,9 @@ summary = {
     "flops_added": len(edits["new_flops"]),
     "cells_moved": len(moved),
     "cells_removed": removed,
+    "cell_limit": limit,
     "nets_rerouted": destroyed,
+    "router_violations": violations,
     "scan": chain_report,
     "chains": {port: len(members) for port, members in chains.items()},
     "seconds": {label: round(seconds) for label, seconds in timings},
@@ -386,5 +424,5 @@ summary = {
 with open(os.path.join(reports, "eco_summary.json"), "w") as handle:
     json.dump(summary, handle, indent=1)
 print(json.dumps({key: value for key, value in summary.items() if key not in ("scan",)}, indent=1))
-if summary["cells_added"] + summary["cells_moved"] > limit:
-    print(f"cells added and moved: {summary['cells_added'] + summary['cells_moved']}, over the limit of {limit}")
+changed = summary["cells_added"] + summary["cells_moved"]
+print(f"cells added and moved: {changed}, {'over' if changed > limit else 'within'} the limit of {limit}")

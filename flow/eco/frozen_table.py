@@ -17,14 +17,15 @@ def listing(names):
     return "".join(f'  "{plain(name)}",\n' for name in sorted(set(names)))
 
 
-removed = edits["removed_cells"] + edits["removed_diodes"]
+# Sign-off counts no antenna diode as a placed cell, so removed diodes need no entry
+removed = edits["removed_cells"]
 flops = [flop["name"] for flop in edits["new_flops"]]
 table = f'''[frozen]
 start = "{start}"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # Written by flow/eco/frozen_table.py from build/{level}/edits.json
 except = [
-  # removed, placement: cells whose function the change replaces, and the gates and diodes left without loads
+  # removed, placement: cells whose function the change replaces, and the gates left without loads
 {listing(removed)}  # added, clock_tree: new flops on existing leaves
 {listing(flops)}]
 reason = "the change replaces the logic of its cut nets and sweeps what then drives nothing, and its new flops join existing clock leaves"
