@@ -18,7 +18,7 @@ the default. A later revision names its own database, GDS and name::
     make handoff HANDOFF_NAME=eco1 HANDOFF_ODB=PATH/final.odb HANDOFF_GDS=PATH/ucluelet_llc.gds
 
 The database and GDS are copied first, so every view of a revision comes from the same snapshot.
-The sizes are those of the base revision, built from the database of run 10.
+The sizes are those of the base revision, built from the database of run 12.
 
 ==========================  ========  ==================================================================
 File                        Size      Contents
@@ -39,7 +39,8 @@ because a session with several corners gives the fast model the slow clock-to-ou
 hold misses at the chip. The models are written without a driving cell on the inputs, since the
 timing model would otherwise count the block's assumed driver into every arc.
 
-On 7 cores with ``make -j2``, the base revision took 5 minutes 14 seconds.
+On 7 cores with ``make -j2``, the base revision of run 10 took 5 minutes 14 seconds. Run 12's took
+7 minutes 25 seconds on 8 cores shared with a sign-off run.
 
 ========================  ========
 Step                      Seconds
@@ -144,17 +145,18 @@ grid at another pitch or offset must be checked again with sign-off.
 
 The specification allows a static drop of 3% per rail from the chip's bumps to the cells, and the
 drops of the chip and the block add. Sign-off measures the block's share with ideal sources at the
-strap crossings above, at the typical corner with the 116.6 mW of the workload.
+strap crossings above, at the typical corner with the 122.6 mW of the workload.
 
 =====  ==================  ======  ================================================================
 Rail   Drop                Limit   Run
 =====  ==================  ======  ================================================================
-VDD    0.185% (2.22 mV)    3%      run 10, ``signoff run --only ir,power`` with the strap feed
-VSS    0.156% (1.87 mV)    3%      run 10, ``signoff run --only ir,power`` with the strap feed
+VDD    0.104% (1.25 mV)    3%      run 12, clean-checkout ``make signoff`` with the strap feed
+VSS    0.101% (1.22 mV)    3%      run 12, clean-checkout ``make signoff`` with the strap feed
 =====  ==================  ======  ================================================================
 
 Fed over the whole length of its TopMetal1 pins instead, the block dropped 0.183% on VDD in the
-sign-off of run 10, so the strap pitch above costs it almost nothing. We reserve 0.2% per rail for
+sign-off of run 10, where the strap feed gave 0.185%, so the strap pitch above costs it almost
+nothing. We reserve 0.2% per rail for
 the block, which leaves 2.8% for the chip's grid and bumps down to the crossings.
 
 Routing over the block

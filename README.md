@@ -10,38 +10,40 @@ flat in IHP SG13G2 with 14 SRAM macros.
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. The whole sign-off run on the routed database of run 11
-(`signoff run signoff/ucluelet_llc.toml --record`, 52 minutes) passes 27 checks and ends in
-SIGNOFF FAIL on hold at the fast corner (-0.017 ns over 29 endpoints) and on the slew of two SRAM
-data inputs (0.630 and 0.622 ns against 0.595 ns). Setup passes at every corner and in both modes,
-and so do every capacitance and fanout limit, DRC, LVS and IR drop. `runs/signoff.csv` holds the
-figures that the run recorded, and is written by `signoff run --record`. The table gives the
-targets of the specification against what was measured, and the run that measured it. Runs are
-listed in `runs/index.rst`, and run 11 is recorded in `runs/route_closure.rst`.
+The base design is signed off. `make signoff` from a clean checkout of commit 3c3527d, with an
+empty HOME, rebuilt run 12 from the RTL in 2 h 34 min and ended in SIGNOFF PASS (28 checks
+passed, `signoff/pending` empty), and the project's own checks that it runs passed too: clock
+insertion and skew, the state loop's reserve, scan flush, four-state reset and size. The lock
+check reads N/A in a checkout that has no locked limits beside it; in this repository the copied
+limits match the lock. `runs/signoff.csv` holds the figures of that run, written by `signoff run
+--record`. The table gives the targets of the specification against what was measured, and the
+run that measured it. Runs are listed in `runs/index.rst`, run 11 is recorded in
+`runs/route_closure.rst` and run 12 in `runs/route_fix.rst`. The two changes after freeze are not
+signed off (see below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow corner, 5% OCV, 250 ps uncertainty | no negative slack | WNS +0.109 ns, TNS 0 | run 11, sign-off |
-| Setup, func, typical and fast corners | no negative slack | +1.723 ns and +2.497 ns | run 11, sign-off |
-| Setup, shift, slow corner | no negative slack | +22.64 ns | run 11, sign-off |
-| Hold, both modes, every corner | no negative slack | -0.017 ns at the fast corner, 29 endpoints, TNS -0.199 ns; +0.031 ns slow, +0.014 ns typical | run 11, sign-off |
-| Slew, capacitance and fanout | Liberty's limits | 2 SRAM data inputs over the slew limit (0.630 and 0.622 ns against 0.595 ns); every capacitance and fanout limit met | run 11, sign-off |
-| State-loop setup slack at the slow corner | at least 1.0 ns | 1.784 ns, with 21,275 free sites (38,601 um2) within 50 um of the loop | run 11, `make check-loop` |
+| Setup, func, slow corner, 5% OCV, 250 ps uncertainty | no negative slack | WNS +0.115 ns, TNS 0 | run 12, clean-checkout sign-off |
+| Setup, func, typical and fast corners | no negative slack | +1.725 ns and +2.498 ns | run 12, clean-checkout sign-off |
+| Setup, shift, slow corner | no negative slack | +22.64 ns | run 12, clean-checkout sign-off |
+| Hold, both modes, every corner | no negative slack | +0.124 ns slow, +0.080 ns typical, +0.023 ns fast | run 12, clean-checkout sign-off |
+| Slew, capacitance and fanout | Liberty's limits | every limit met at every corner; worst SRAM input slew 0.529 ns against 0.595 ns | run 12, clean-checkout sign-off |
+| State-loop setup slack at the slow corner | at least 1.0 ns | 1.787 ns, with 21,224 free sites (38,509 um2) within 50 um of the loop | run 12, `make check-loop` |
 | Read-hit latency | at most 7 cycles | 7 | bench, test=workload |
 | Read-hit throughput | 1.92 GB/s | 1.920 GB/s | bench, test=workload |
-| Core clock insertion delay, every sink | at most 3.0 ns | 2.366 ns slow, 1.554 ns typical, 1.087 ns fast | run 11, `make check-clock` |
-| Core clock skew, every sink | at most 0.6 ns | 0.543 ns slow, 0.373 ns typical, 0.272 ns fast | run 11, `make check-clock` |
-| Utilization at the floorplan | 46% | 46.12% | run 11, `make check-size` |
-| Cells as placed | about 31,000 in the requirements; 69,500 within 10% in the specification's corrected plan | 69,552 after detailed placement, 78,255 in the final database | run 11, `make check-size` |
-| Die area | at most 6,000,000 um2 | 5,955,395 um2 (2,978.8 by 1,999.3 um) | run 11, sign-off |
-| Static IR drop per rail | at most 3% | 0.104% on VDD (1.25 mV), 0.101% on VSS (1.22 mV), fed at the 2,034 points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes | run 11, sign-off |
-| Power on the workload | | 122.5 mW | run 11, sign-off |
-| Global route overflow | none | 0 | run 11 |
-| DRC and LVS | clean | 0 DRC violations, LVS passes | run 11, sign-off |
-| Scan chains | 8 on clk within 5%, 1 on hclk | 1,383 flops on each of chains 0 to 7, 452 on chain 8; flush passes on the routed netlist | run 11, `make check-scan` |
-| No control output unknown after reset | four-state simulation | passes on the routed netlist | run 11, `make check-reset` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | run 11, sign-off |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | run 11, sign-off |
+| Core clock insertion delay, every sink | at most 3.0 ns | 2.361 ns slow, 1.549 ns typical, 1.082 ns fast | run 12, `make check-clock` |
+| Core clock skew, every sink | at most 0.6 ns | 0.543 ns slow, 0.373 ns typical, 0.272 ns fast | run 12, `make check-clock` |
+| Utilization at the floorplan | 46% | 46.12% | run 12, `make check-size` |
+| Cells as placed | about 31,000 in the requirements; 69,500 within 10% in the specification's corrected plan | 69,552 after detailed placement, 78,475 in the final database | run 12, `make check-size` and sign-off |
+| Die area | at most 6,000,000 um2 | 5,955,395 um2 (2,978.8 by 1,999.3 um) | run 12, clean-checkout sign-off |
+| Static IR drop per rail | at most 3% | 0.104% on VDD (1.25 mV), 0.101% on VSS (1.22 mV), fed at the 2,034 points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes | run 12, clean-checkout sign-off |
+| Power on the workload | | 122.6 mW | run 12, clean-checkout sign-off |
+| Global route overflow | none | 0 | run 12 |
+| DRC and LVS | clean | 0 DRC violations (862 rules), LVS passes | run 12, clean-checkout sign-off |
+| Scan chains | 8 on clk within 5%, 1 on hclk | 1,383 flops on each of chains 0 to 7, 452 on chain 8; flush passes on the routed netlist | run 12, `make check-scan` |
+| No control output unknown after reset | four-state simulation | passes on the routed netlist | run 12, `make check-reset` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | run 12, clean-checkout sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | run 12, clean-checkout sign-off |
 
 Die 2,978.8 by 1,999.3 um, core 2,938.6 by 1,954.3 um. The clock figures come from the project's
 own script over every register and SRAM clock pin on the extracted hand-off views; sign-off's own
@@ -64,8 +66,8 @@ tag. Run 11 is the first run with it. The two functional changes after freeze ar
 |---|---|
 | `make ci` | The test command: lock, design description, bench, coverage and mutants by `signoff`, then the flow through global placement with its own checks and `signoff run --early`. CI runs it through `.ci/run`. |
 | `make detail` | Synthesis, floorplan, pins, grid, placement, scan, repair and detailed placement, one database per stage in `build/flow/` |
-| `make finish` | Clock tree, global route with repair, detailed route and the GDS in `build/back/` (`flow/back.mk`) |
-| `make signoff` | The hand-off views of each corner, the whole `signoff run`, and the project's own checks: clock insertion and skew, the state loop's reserve, scan flush, four-state reset and size |
+| `make finish` | Clock tree, global route with repair, detailed route, the pin fix on the routed database (`make fix`: a delay cell at each hold endpoint and a buffer at each slow SRAM input, found one corner a session) and the GDS in `build/back/` (`flow/back.mk`) |
+| `make signoff` | The hand-off views of each corner, the whole `signoff run`, and the project's own checks: clock insertion and skew, the state loop's reserve, scan flush, four-state reset and size; then the same for each change after freeze (`make signoff-eco1`, `make signoff-eco2`), with the cell count of each change (`make check-eco-size-eco1`) |
 | `make handoff` | The views of a revision in `build/handoff/NAME`: GDS, netlist, LEF abstract, SPEF and Liberty of each corner, standalone SDC of each mode, and the pin table |
 | `make eco` | The timing repair on the routed database, with extraction before and after (outside the chain) |
 | `make eco1`, `make eco2` | The changes after freeze on the routed database: a patched copy by `eco/apply.sh`, its synthesis, the changed cones, the edits and an incremental route in `build/eco1/` and `build/eco2/` |
@@ -98,27 +100,41 @@ database and apply it there, and `signoff/ucluelet_llc_eco1.toml` and `signoff/u
 sign off each revision against the same limits, with a `[frozen]` table and a goal of at most 300
 cells added or moved.
 
-Neither change has been applied to run 11's database. The first change needs 2,331 added cells
-(2,251 logic and 80 flops, every compare point proved) against the 300-cell budget, so its script
-stops before the edits. Two designs of the RTL patch were tried: the first synthesized to about
-1,100 added cells, and the second, which carries an uncached write through the existing
-dirty-victim path, to about 983 before location. The second change needs 162 cells on top of the
-first. With no first revision there is no second one either, and `make signoff` signs off the base
-only. Release 1.0 is not declared, because no clean-checkout `make signoff` has run at every level.
+Both changes have been applied to run 11's routed database (before the pin fix of run 12), each
+with `make eco1` and `make eco2` and their sign-off subsets, not yet by a clean-checkout `make
+signoff`. Neither revision is signed off.
+
+| Item | First change | Second change, on the first |
+|---|---|---|
+| Cells added, moved, removed | 2,331 (2,251 logic, 80 flops), 0, 1,805 | 166 (146 logic, 20 flops) and 16 diodes, 0, 55 |
+| Against the limit of 300 added or moved | fails (`make check-eco-size-eco1`) | passes, 182 |
+| Nets rerouted, router violations | 3,069, 0 | 253, 0 |
+| Equivalence with the patched RTL | passes | passes |
+| Frozen placement, clock tree, pins and outline | passes | passes |
+| Setup, func, slow corner | -13.13 ns, 1,455 endpoints | -13.08 ns, 1,472 endpoints |
+| Hold, every corner | -0.166 ns slow, -0.046 ns fast | -0.173 ns slow, -0.049 ns fast |
+| Electrical, slow corner | 78 slews (tag macro A_WEN 4.44 ns), 3 capacitances, 7 fanouts | 88 slews, 3 capacitances, 9 fanouts |
+| State loop at the slow corner | -11.78 ns | -11.78 ns |
+| Clock skew at the slow corner | 0.786 ns (limit 0.6) | 0.768 ns |
+| Scan flush and four-state reset | pass, chains 1,393 flops each | pass, chains 1,394 to 1,395 |
+| Run time | locate 324 s, edits and route 1,277 s, antennas and finish 28 min | locate 175 s, edits and route 924 s, antennas 693 s |
+
+The changed cones are copied from the patched netlist as synthesized, with no buffering or sizing,
+so a new cell drives up to 32 loads, and new logic on the state loop and the tag macros' enables
+is placed in the free sites where it fits. A timing and electrical repair limited to the new cells
+is the next step, and the first change stays about eight times over its budget: two designs of its
+RTL patch synthesized to about 1,100 and 983 added cells before location.
+Release 1.0 is not declared, because no clean-checkout `make signoff` has yet run at every level.
 
 ## Open items
 
-The failing sign-off items stand in `signoff/pending` with their figures. Beyond them:
+`signoff/pending` is empty, since the base passes. Beyond it:
 
-- Hold at the fast corner misses by up to 17 ps at 29 endpoints, 25 of them mem_fill_data inputs
-  into data_banks.fill_line. The flow's timing, with both corners in one session and sign-off's
-  own parasitics, sees only 7 endpoints under 30 ps and none of these inputs. The likely cause is
-  that its input budgets count from one mean clock arrival for both corners, where sign-off uses
-  each corner's own (2.09 ns slow, 0.94 ns fast); this is not yet confirmed. Hold repair in a
-  session with the fast corner alone is the next step.
-- Two data macro inputs are 35 and 27 ps over their slew limit at the slow corner.
 - The timing repair on the routed database (`make eco`) is out of the chain. On run 11 it fixed
   the three hold misses that the flow's own timing sees, but made setup -0.258 ns and the tag
   macros' input slew 1.16 ns.
-- The first change after freeze exceeds its cell budget about eightfold, as described above.
+- The two changes after freeze fail timing, the electrical limits, the state loop's reserve and
+  slow-corner skew, and the first exceeds its cell budget about eightfold, as described above.
+- The revisions were built on run 11's database, not on run 12's, and their hand-off views were
+  not written.
 - The state array has no protection of its own, as the specification's known limits say.
