@@ -30,6 +30,8 @@ KINDS = [
     ("clock gates", {"master": r"^sg13g2_s?lgcp"}),
     ("clock buffers and inverters", {"name": r"^(clkbuf_|clkload\d|macro_clock_delay_)"}),
     ("hold cells", {"name": r"^hold\d+$"}),
+    ("hold cells, routed-database fix", {"name": r"^fix_hold_\d+$"}),
+    ("SRAM input buffers, routed-database fix", {"name": r"^fix_slew_\d+$"}),
     ("port buffers", {"name": r"^(input|output)\d+$|^scan_(in|out)_\d+_buffer$"}),
     ("SRAM read buffers", {"name": r"^read_buffer_\d+$"}),
     ("repair buffers",

@@ -106,18 +106,19 @@ signoff`. Neither revision is signed off.
 
 | Item | First change | Second change, on the first |
 |---|---|---|
-| Cells added, moved, removed | 2,331 (2,251 logic, 80 flops), 0, 1,805 | 166 (146 logic, 20 flops) and 16 diodes, 0, 55 |
-| Against the limit of 300 added or moved | fails (`make check-eco-size-eco1`) | passes, 182 |
+| Cells added, moved, removed | 2,331 (2,251 logic, 80 flops) and 145 diodes, 0, 1,791 and 14 diodes | 166 (146 logic, 20 flops) and 16 diodes, 0, 55 |
+| Against the limit of 300 added or moved, diodes counted | fails, 2,476 (`make check-eco-size-eco1`) | passes, 182 |
 | Nets rerouted, router violations | 3,069, 0 | 253, 0 |
 | Equivalence with the patched RTL | passes | passes |
 | Frozen placement, clock tree, pins and outline | passes | passes |
-| Setup, func, slow corner | -13.13 ns, 1,455 endpoints | -13.08 ns, 1,472 endpoints |
+| Setup, func, slow, typical and fast corners | -13.13 ns (TNS -5,713 ns, 1,455 endpoints), -4.04 ns, +0.95 ns | -13.08 ns (TNS -5,780 ns, 1,472 endpoints), -4.01 ns, +0.97 ns |
 | Hold, every corner | -0.166 ns slow, -0.046 ns fast | -0.173 ns slow, -0.049 ns fast |
 | Electrical, slow corner | 78 slews (tag macro A_WEN 4.44 ns), 3 capacitances, 7 fanouts | 88 slews, 3 capacitances, 9 fanouts |
 | State loop at the slow corner | -11.78 ns | -11.78 ns |
 | Clock skew at the slow corner | 0.786 ns (limit 0.6) | 0.768 ns |
 | Scan flush and four-state reset | pass, chains 1,393 flops each | pass, chains 1,394 to 1,395 |
-| Run time | locate 324 s, edits and route 1,277 s, antennas and finish 28 min | locate 175 s, edits and route 924 s, antennas 693 s |
+| Antenna repair | repair_antennas crashed; 145 diodes placed by the fallback in two rounds, 0 left | crashed; 16 diodes by the fallback, 0 left |
+| Run time | locate 324 s, edits and route 1,277 s, antennas about 27 min, finish 25 s | locate 175 s, edits and route 924 s, antennas 693 s, finish 19 s |
 
 The changed cones are copied from the patched netlist as synthesized, with no buffering or sizing,
 so a new cell drives up to 32 loads, and new logic on the state loop and the tag macros' enables
