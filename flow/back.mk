@@ -84,7 +84,7 @@ BACK_OPENROAD = taskset -c $(BACK_CPUS) $(OPENROAD)
 BACK_STAGE = BUILD=$(BACK) python3 flow/stage.py
 BACK_COMMON = flow/settings/common.mk flow/common.tcl flow/back.mk $(FUNC_SDC)
 
-.PHONY: cts groute route eco fix finish views back checks check-clock check-scan check-reset check-size signoff
+.PHONY: cts groute route eco fix finish views back checks check-clock check-scan check-reset check-size signoff signoff-base
 
 cts: $(PLACED_STAGE)
 	@mkdir -p $(BACK)/reports
@@ -165,13 +165,27 @@ check-size: $(PLACED_STAGE)
 checks: check-clock check-scan check-reset check-size
 
 # Rebuild to GDS, then the sign-off run and the project's own checks, for the
-# base and for each change after freeze
+# base and for each change after freeze.
+# The levels run side by side once the base is routed: the base signs off
+# while the first change is built on its database, and the first change signs
+# off while the second is built. The changes' OpenROAD runs keep their thread
+# count and may use every core (ECO_CPUS), since the base's sign-off leaves
+# most idle. The base's output is kept in its own log and shown at the end.
+SIGNOFF_BASE_LOG = $(dir $(SIGNOFF_OUT))base.log
 signoff: views
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@$(MAKE) --no-print-directory signoff-base > $(SIGNOFF_BASE_LOG) 2>&1 & base=$$!; \
+	status=0; \
+	$(MAKE) -k -j2 --no-print-directory signoff-eco1 signoff-eco2 || status=1; \
+	wait $$base || status=1; \
+	echo "== base: sign-off run and checks ($(SIGNOFF_BASE_LOG))"; cat $(SIGNOFF_BASE_LOG); \
+	exit $$status
+
+signoff-base: views
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
 	signoff run signoff/ucluelet_llc.toml --out $(SIGNOFF_OUT) --record || status=1; \
 	$(MAKE) -k checks || status=1; \
-	$(MAKE) -k signoff-eco1 signoff-eco2 || status=1; \
 	exit $$status
 
 include flow/handoff.mk

@@ -13,10 +13,20 @@ ECO_SCRIPTS = flow/eco/netlist.py flow/eco/locate.py flow/eco/dump_db.py flow/ec
   flow/eco/netlist_json.tcl
 
 # eco/apply.sh refuses a folder inside the repository, so the copy is written
-# through the real path of the build folder, which is a link to a cache.
-ECO_ROOT = $(realpath $(ECO_BUILD))
+# through the real path of the build folder where that is a link to a cache.
+# Where build is a folder of the checkout, as in a clean checkout, the copies
+# lie beside the checkout in CHECKOUT.eco, and build/LEVEL/src links to them.
+ECO_ROOT = $(shell mkdir -p $(ECO_BUILD) && cd $(ECO_BUILD) && pwd -P)
+ECO_COPIES = $(if $(filter $(CURDIR)/%,$(ECO_ROOT)),$(CURDIR).eco,$(ECO_ROOT))
 
 BACK_OPENROAD_PYTHON = taskset -c $(BACK_CPUS) $(OPENROAD_PYTHON)
+
+# Cores of a change's OpenROAD runs, apart from the base's, since make
+# signoff builds and signs off the changes while the base signs off.
+# Stage keys include the command, so the base's stages keep BACK_CPUS.
+ECO_CPUS = 0-14
+ECO_OPENROAD = taskset -c $(ECO_CPUS) $(OPENROAD)
+ECO_OPENROAD_PYTHON = taskset -c $(ECO_CPUS) $(OPENROAD_PYTHON)
 
 .PHONY: eco1 eco2 eco1-source eco2-source
 
@@ -25,10 +35,11 @@ eco2-source: eco1
 
 # Patched copy of the sources
 eco1-source eco2-source:
-	@mkdir -p $(ECO_BUILD)/$(@:-source=)/reports
+	@mkdir -p $(ECO_BUILD)/$(@:-source=)/reports $(ECO_COPIES)/$(@:-source=)/src
+	@[ "$(ECO_COPIES)" = "$(ECO_ROOT)" ] || ln -sfn $(ECO_COPIES)/$(@:-source=)/src $(ECO_BUILD)/$(@:-source=)/src
 	@BUILD=$(ECO_BUILD)/$(@:-source=) $(STAGE) source --inputs eco/apply.sh $(ECO_PATCHES_$(@:-source=)) \
 	  $(RTL_FILES) design.json --outputs $(ECO_BUILD)/$(@:-source=)/src/design.json -- \
-	  eco/apply.sh $(@:-source=) $(ECO_ROOT)/$(@:-source=)/src
+	  eco/apply.sh $(@:-source=) $(ECO_COPIES)/$(@:-source=)/src
 
 # Its synthesis, the edit list, the edits with an incremental route, and the
 # final views as the base revision writes them. The file lists are passed on,
@@ -51,14 +62,14 @@ eco1 eco2: %: %-source
 	    --edits $(ECO_BUILD)/$@/edits.json'
 	@BUILD=$(ECO_BUILD)/$@ $(STAGE) apply --after locate --inputs $(BACK_COMMON) flow/eco/apply.py \
 	  --outputs $(ECO_BUILD)/$@/10_detail.odb -- env BACK=$(ECO_BUILD)/$@ ECO_START_ODB=$(ECO_START_$@) \
-	  ECO_EDITS=$(ECO_BUILD)/$@/edits.json ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) $(BACK_OPENROAD_PYTHON) flow/eco/apply.py
+	  ECO_EDITS=$(ECO_BUILD)/$@/edits.json ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) $(ECO_OPENROAD_PYTHON) flow/eco/apply.py
 	@BUILD=$(ECO_BUILD)/$@ $(STAGE) antenna --after apply --inputs $(BACK_COMMON) flow/eco/antenna.tcl \
 	  --outputs $(ECO_BUILD)/$@/10_route.odb -- sh -c '\
-	  BACK=$(ECO_BUILD)/$@ $(BACK_OPENROAD) flow/eco/antenna.tcl || \
-	  BACK=$(ECO_BUILD)/$@ ANTENNA_BY_HAND=1 $(BACK_OPENROAD) flow/eco/antenna.tcl'
+	  BACK=$(ECO_BUILD)/$@ $(ECO_OPENROAD) flow/eco/antenna.tcl || \
+	  BACK=$(ECO_BUILD)/$@ ANTENNA_BY_HAND=1 $(ECO_OPENROAD) flow/eco/antenna.tcl'
 	@BUILD=$(ECO_BUILD)/$@ $(STAGE) finish --after antenna --inputs $(BACK_COMMON) flow/finish.tcl \
 	  --outputs $(ECO_BUILD)/$@/11_final.odb $(ECO_BUILD)/$@/$(DESIGN).gds -- env BACK=$(ECO_BUILD)/$@ \
-	  FINISH_ODB=$(ECO_BUILD)/$@/10_route.odb $(BACK_OPENROAD) flow/finish.tcl
+	  FINISH_ODB=$(ECO_BUILD)/$@/10_route.odb $(ECO_OPENROAD) flow/finish.tcl
 	@python3 -c 'import json; summary = json.load(open("$(ECO_BUILD)/$@/reports/eco_summary.json")); \
 	  print("$@:", ", ".join(f"{key} {summary[key]}" for key in ("cells_added", "cells_moved", "cells_removed", \
 	  "nets_rerouted", "router_violations")))'
@@ -78,7 +89,7 @@ $(ECO_VIEWS):
 	  --outputs $(ECO_BUILD)/$(firstword $(subst -, ,$@))/views/$(DESIGN)_$(lastword $(subst -, ,$@)).lib \
 	  $(ECO_BUILD)/$(firstword $(subst -, ,$@))/views/$(DESIGN)_$(lastword $(subst -, ,$@)).spef -- \
 	  env BACK=$(ECO_BUILD)/$(firstword $(subst -, ,$@)) VIEW_CORNER=$(lastword $(subst -, ,$@)) \
-	  $(BACK_OPENROAD) flow/views.tcl
+	  $(ECO_OPENROAD) flow/views.tcl
 
 eco1-views eco2-views: %-views: $(foreach corner,$(VIEW_CORNERS),%-views-$(corner))
 
@@ -95,7 +106,7 @@ check-clock-eco1 check-clock-eco2: check-clock-%: %-views
 	    fast) cell=$(FAST_LIB); macros="$(MACRO_FAST_LIBS)";; \
 	  esac; \
 	  CORNER=$$corner CELL_LIB=$$cell MACRO_LIBS="$$macros" ODB=$(ECO_BUILD)/$*/11_final.odb SDC=$(FUNC_SDC) \
-	    SPEF=$(ECO_BUILD)/$*/views/$(DESIGN)_$$corner.spef $(BACK_OPENROAD) flow/checks/clock_tree.tcl \
+	    SPEF=$(ECO_BUILD)/$*/views/$(DESIGN)_$$corner.spef $(ECO_OPENROAD) flow/checks/clock_tree.tcl \
 	    > $(ECO_BUILD)/$*/reports/clock_$$corner.log 2>&1 || status=1; \
 	  sed -n '/register and/,$$p' $(ECO_BUILD)/$*/reports/clock_$$corner.log; \
 	done; exit $$status
@@ -103,7 +114,7 @@ check-clock-eco1 check-clock-eco2: check-clock-%: %-views
 # Chains are traced again on the revision, since the change stitches new flops in
 check-scan-eco1 check-scan-eco2: check-scan-%: %
 	CHAINS_ODB=$(ECO_BUILD)/$*/11_final.odb CHAIN_REPORT=$(ECO_BUILD)/$*/reports/scan_chains.txt \
-	  $(BACK_OPENROAD_PYTHON) flow/eco/chains.py
+	  $(ECO_OPENROAD_PYTHON) flow/eco/chains.py
 	NETLIST=$(ECO_BUILD)/$*/$(DESIGN).v CHAIN_REPORT=$(ECO_BUILD)/$*/reports/scan_chains.txt \
 	  WORK=$(ECO_BUILD)/$*/scan python3 flow/checks/scan_shift.py
 
@@ -113,7 +124,7 @@ check-reset-eco1 check-reset-eco2: check-reset-%: %
 check-loop-eco1 check-loop-eco2: check-loop-%: %-views-slow
 	STATE_LOOP_LIBS="$(SLOW_LIB) $(MACRO_SLOW_LIBS)" STATE_LOOP_ODB=$(ECO_BUILD)/$*/11_final.odb \
 	  STATE_LOOP_SPEF=$(ECO_BUILD)/$*/views/$(DESIGN)_slow.spef STATE_LOOP_SDC=$(FUNC_SDC) \
-	  $(BACK_OPENROAD) flow/checks/state_loop.tcl > $(ECO_BUILD)/$*/reports/state_loop.log 2>&1; \
+	  $(ECO_OPENROAD) flow/checks/state_loop.tcl > $(ECO_BUILD)/$*/reports/state_loop.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(ECO_BUILD)/$*/reports/state_loop.log | sed -n '/^state loop:/,/^Startpoint/p;/^loop cells/,$$p'; \
 	  exit $$status
 
@@ -141,3 +152,10 @@ signoff-eco1 signoff-eco2: signoff-%: %-views
 	$(MAKE) --no-print-directory signoff-run-$* || status=1; \
 	$(MAKE) -k --no-print-directory checks-$* || status=1; \
 	exit $$status
+
+# Hand-off views of a revision, as `make handoff` writes them for the base,
+# into build/handoff/eco1 and build/handoff/eco2
+.PHONY: handoff-eco1 handoff-eco2
+handoff-eco1 handoff-eco2: handoff-%: %
+	@$(MAKE) --no-print-directory handoff HANDOFF_NAME=$* HANDOFF_ODB=$(ECO_BUILD)/$*/11_final.odb \
+	  HANDOFF_GDS=$(ECO_BUILD)/$*/$(DESIGN).gds

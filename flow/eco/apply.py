@@ -30,7 +30,12 @@ block = design.getBlock()
 db = design.getDb()
 tcl = design.evalTclString
 tcl("source flow/common.tcl")
-tcl("read_libraries")
+# Slow and fast corners, for the repair of the change's own nets below
+tcl("define_corners slow fast")
+tcl("read_liberty -corner slow $::env(SLOW_LIB)")
+tcl("foreach lib $::env(MACRO_SLOW_LIBS) { read_liberty -corner slow $lib }")
+tcl("read_liberty -corner fast $::env(FAST_LIB)")
+tcl("foreach lib $::env(MACRO_FAST_LIBS) { read_liberty -corner fast $lib }")
 tcl("source $::env(PLATFORM_DIR)/setRC.tcl")
 tcl("routing_layers")
 tcl("set_global_routing_layer_adjustment Metal2 $::env(GROUTE_ADJUST_METAL2)")
@@ -319,6 +324,17 @@ for flop in edits["new_flops"]:
         raise SystemExit(f"no leaf of {clock['name']} with room for {flop['name']}")
     connect(inst, "CLK", best[1])
     leaf = best[1].getName()
+    # The flop sits among the leaf's other flops, so that its clock wire is
+    # as short as theirs and the leaf's skew stays as built
+    sinks = [center(iterm.getInst()) for iterm in best[1].getITerms()
+             if iterm.isInputSignal() and iterm.getInst().getName() != flop["name"]
+             and iterm.getInst().getMaster().getName() in scan_masters]
+    x = sum(point[0] for point in sinks) / len(sinks)
+    y = sum(point[1] for point in sinks) / len(sinks)
+    width = inst.getMaster().getWidth()
+    height = inst.getMaster().getHeight()
+    inst.setLocation(int(x - width / 2), int(y - height / 2))
+    here = center(inst)
 
     # A gated flop joins a chain of the port above its gate
     root = clock_port(inst)
@@ -367,6 +383,110 @@ tcl("check_placement -verbose")
 tcl("global_connect")
 step("placed the new cells with every other cell locked")
 
+# Repair of the change's own nets
+# The copied cones come from synthesis unsized and unbuffered: on run 11's
+# database their smallest gates drove up to 260 fF, a tag macro's write
+# enable saw 4.4 ns of slew and setup missed by 13 ns at the slow corner.
+# Every net that the edits did not touch, and every cell that was there
+# before and has no pin on a net of the change, is held with dont_touch, so
+# that repair sizes and buffers only the new cells and the nets that they
+# drive or load; the clock nets are held too. A cell of the base on a net of
+# the change stays free, since a buffer in front of its pin reconnects it
+# (with it held, repair_design stopped with RSZ-3006). Pin swaps, gate clones
+# and buffer removal are left out, as they would change the base's cells; a
+# base cell that repair resizes gets its own master back afterwards.
+# Parasitics are estimated from placement and the function's SDC is read
+# afterwards, as the flow's repair stages do. The state loop's derate of the
+# flow's repair is not applied here: the change spends that reserve.
+tcl("source $::env(PLATFORM_DIR)/setRC.tcl")
+tcl("routing_layers")
+tcl("estimate_parasitics -placement")
+tcl("set ::clock_tree_built 1")
+tcl("read_constraints $::env(FUNC_SDC)")
+tcl("set_dont_use $::env(REPAIR_DONT_USE_CELLS)")
+tcl("set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]")
+clock_nets = {net.getName() for net, pure, source in leaf_nets.values()}
+added_nets = set(edits["added_nets"])
+held_nets = []
+free_insts = set(new_names)
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND"):
+        continue
+    name = net.getName()
+    if name in touched or name in added_nets:
+        if net.getSigType() != "CLOCK" and name not in clock_nets:
+            free_insts.update(iterm.getInst().getName() for iterm in net.getITerms())
+            continue
+    held_nets.append(net)
+held_insts = [inst for inst in block.getInsts() if inst.getName() not in free_insts]
+base_free = [inst for inst in block.getInsts() if inst.getName() in free_insts and inst.getName() in before]
+print(f"repair may reconnect {len(base_free)} cells of the base", flush=True)
+for inst in held_insts:
+    inst.setDoNotTouch(True)
+for net in held_nets:
+    net.setDoNotTouch(True)
+print(f"repair holds {len(held_insts)} cells and {len(held_nets)} nets", flush=True)
+
+
+def worst(label):
+    figures = {}
+    for corner in ("slow", "fast"):
+        for kind in ("max", "min"):
+            figures[f"{corner}_{'setup' if kind == 'max' else 'hold'}"] = round(float(tcl(
+                f"sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene {corner}] {kind}]")), 3)
+    print(f"{label}: " + ", ".join(f"{key} {value:+.3f} ns" for key, value in figures.items()), flush=True)
+    return figures
+
+
+def must(command):
+    """Run a repair command; an error of OpenROAD stops the stage."""
+    if tcl(f"catch {{{command}}} ::repair_message") != "0":
+        raise SystemExit(f"{command.split()[0]} failed: {tcl('set ::repair_message')}")
+
+
+repair_slack = {"before": worst("estimated slack before repair")}
+must("repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN)")
+step("repair_design on the change's nets")
+repair_slack["after_design"] = worst("after repair_design")
+must("repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 "
+    "-skip_pin_swap -skip_gate_cloning -skip_buffer_removal")
+step("setup repair on the change's nets")
+tcl("unset_case_analysis [get_ports scan_en]")
+must("repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) "
+    "-skip_pin_swap -skip_gate_cloning -skip_buffer_removal")
+tcl("set_case_analysis 0 [get_ports scan_en]")
+step("hold repair on the change's nets")
+restored = 0
+for inst in base_free:
+    if inst.getMaster().getName() != before[inst.getName()][2]:
+        inst.swapMaster(db.findMaster(before[inst.getName()][2]))
+        restored += 1
+print(f"{restored} base cells that repair resized have their own masters again", flush=True)
+repair_slack["after"] = worst("estimated slack after repair")
+for inst in held_insts:
+    inst.setDoNotTouch(False)
+for net in held_nets:
+    net.setDoNotTouch(False)
+
+# Cells that repair added are new cells too; legalise them with the rest locked
+# (repair may also have removed or replaced a new cell, so the list is read again)
+repaired = [inst for inst in block.getInsts() if inst.getName() not in before and inst.getName() not in new_names]
+created = [inst for inst in block.getInsts() if inst.getName() not in before]
+new_names = {inst.getName() for inst in created}
+held = []
+for inst in block.getInsts():
+    if inst.getName() in new_names:
+        continue
+    if inst.getPlacementStatus() == "PLACED":
+        inst.setPlacementStatus("LOCKED")
+        held.append(inst)
+tcl("detailed_placement")
+for inst in held:
+    inst.setPlacementStatus("PLACED")
+tcl("check_placement -verbose")
+tcl("global_connect")
+step(f"repair added {len(repaired)} cells; placed them with every other cell locked")
+
 moved = []
 for inst in block.getInsts():
     name = inst.getName()
@@ -412,6 +532,9 @@ summary = {
     "cells_added": len(created),
     "logic_added": len(edits["added_cells"]),
     "flops_added": len(edits["new_flops"]),
+    "repair_added": len(repaired),
+    "base_cells_restored": restored,
+    "estimated_slack": repair_slack,
     "cells_moved": len(moved),
     "cells_removed": removed,
     "cell_limit": limit,

@@ -741,7 +741,12 @@ def realize_new(net):
         sweep_new([net], "sweep")
     same = [old_net for old_net, complemented in equal.get(net, []) if not complemented]
     if same:
-        realized[net] = min(same, key=lambda old_net: (len(old.loads.get(old_net, [])), old_net))
+        # A twin behind a buffer or delay cell of another twin is left out: a
+        # point rebuilt whole moves the loads of such a chain to its top, so
+        # new logic that read the chain's end would close a loop through it.
+        # Run 12's fix stage put delay cells in front of registers' inputs.
+        roots = [old_net for old_net in same if not behind_repeater(old_net, set(same))] or same
+        realized[net] = min(roots, key=lambda old_net: (len(old.loads.get(old_net, [])), old_net))
         return realized[net]
     opposite = [old_net for old_net, complemented in equal.get(net, []) if complemented]
     if not is_logic(new, net):
@@ -769,6 +774,23 @@ def realize_new(net):
     add_cell(cell["master"], pins)
     realized[net] = output
     return output
+
+
+def behind_repeater(net, nets):
+    """Whether the net is driven, through buffers or delay cells, from one of the nets."""
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        source = old.driver.get(net)
+        if source is None or source[0] == "port":
+            return False
+        library_cell = library.cells.get(old.cells[source[0]]["master"])
+        if library_cell is None or library_cell["kind"] != "logic" or not library_cell["repeater"]:
+            return False
+        net = old.input_pins(source[0])[0][1]
+        if net in nets:
+            return True
+    return False
 
 
 # Logic of the changed RTL: unchanged signals come from the database, the
