@@ -13,7 +13,7 @@ OPENROAD = openroad -no_init -exit -threads $(THREADS)
 OPENROAD_PYTHON = openroad -python -no_init -exit -threads $(THREADS)
 COMMON = flow/settings/common.mk flow/common.tcl
 
-.PHONY: ci synth floorplan pins grid place scan repair detail flow picture fix-picture ci-flow check-floorplan model clean-flow run
+.PHONY: ci synth floorplan pins grid place scan repair detail flow picture fix-picture eco1-picture eco2-picture ci-flow check-floorplan model clean-flow run
 
 synth:
 	@mkdir -p $(BUILD)/reports
@@ -71,6 +71,13 @@ FIX_PICTURE ?= build/back/reports/route_fix.png
 fix-picture: finish
 	klayout -zz -r flow/fix_picture.py -rd def_file=build/back/$(DESIGN).def -rd picture=$(FIX_PICTURE) \
 	  -rd width=1500 -rd height=1010 -rd macro_lefs="$(MACRO_LEFS)"
+
+# Where each change after freeze put its cells, against the database it started from
+ECO_PICTURE_START_eco1 = build/back/$(DESIGN).def
+ECO_PICTURE_START_eco2 = build/eco1/$(DESIGN).def
+eco1-picture eco2-picture: %-picture: %
+	klayout -zz -r flow/eco_picture.py -rd def_file=build/$*/$(DESIGN).def -rd start_def=$(ECO_PICTURE_START_$*) \
+	  -rd level=$* -rd picture=runs/$*.png -rd width=1500 -rd height=1010 -rd macro_lefs="$(MACRO_LEFS)"
 
 # Checks of every landing: lock, design, bench, and the flow through global placement
 ci:

@@ -13,7 +13,8 @@ Views
 
 Each revision (the base and each change after netlist freeze) is handed over as one folder of
 views, built by ``make handoff`` from the routed database into ``build/handoff/NAME``. The base is
-the default. A later revision names its own database, GDS and name::
+the default. ``make handoff-eco1`` and ``make handoff-eco2`` write the two revisions after freeze
+from ``build/eco1`` and ``build/eco2``; any other revision names its own database, GDS and name::
 
     make handoff HANDOFF_NAME=eco1 HANDOFF_ODB=PATH/final.odb HANDOFF_GDS=PATH/ucluelet_llc.gds
 

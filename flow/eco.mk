@@ -154,8 +154,10 @@ signoff-eco1 signoff-eco2: signoff-%: %-views
 	exit $$status
 
 # Hand-off views of a revision, as `make handoff` writes them for the base,
-# into build/handoff/eco1 and build/handoff/eco2
+# into build/handoff/eco1 and build/handoff/eco2. The folders are given on the
+# command line, since make exports the base's, and an exported value would
+# win over their defaults in handoff.mk.
 .PHONY: handoff-eco1 handoff-eco2
 handoff-eco1 handoff-eco2: handoff-%: %
 	@$(MAKE) --no-print-directory handoff HANDOFF_NAME=$* HANDOFF_ODB=$(ECO_BUILD)/$*/11_final.odb \
-	  HANDOFF_GDS=$(ECO_BUILD)/$*/$(DESIGN).gds
+	  HANDOFF_GDS=$(ECO_BUILD)/$*/$(DESIGN).gds HANDOFF_DIR=build/handoff/$* HANDOFF_WORK=build/handoff/work/$*
