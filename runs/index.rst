@@ -140,3 +140,23 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (router and DRC deck)
      - 3,304,478 (cells and macros, final)
      - :doc:`route_fix`
+   * - 13
+     - sign-off (first change after freeze, on run 12)
+     - -7.747 (slow, extracted)
+     - -2,816 (slow, extracted)
+     - 22.59 (slow, extracted)
+     - -0.201 (slow, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,332,064 (cells and macros, final)
+     - :doc:`release_1_0`
+   * - 14
+     - sign-off (second change after freeze, on run 13)
+     - -7.804 (slow, extracted)
+     - -2,844 (slow, extracted)
+     - 21.94 (slow, extracted)
+     - -0.202 (slow, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,338,491 (cells and macros, final)
+     - :doc:`release_1_0`

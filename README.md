@@ -10,24 +10,32 @@ flat in IHP SG13G2 with 14 SRAM macros.
 
 ![Routed layout](runs/routed.png)
 
-The base design is signed off. `make signoff` from a clean checkout of commit 3c3527d, with an
-empty HOME, rebuilt run 12 from the RTL in 2 h 34 min and ended in SIGNOFF PASS (28 checks
-passed, `signoff/pending` empty), and the project's own checks that it runs passed too: clock
-insertion and skew, the state loop's reserve, scan flush, four-state reset and size. The lock
-check reads N/A in a checkout that has no locked limits beside it; in this repository the copied
-limits match the lock. `runs/signoff.csv` holds the figures of that run, written by `signoff run
---record`. The table gives the targets of the specification against what was measured, and the
-run that measured it. Runs are listed in `runs/index.rst`, run 11 is recorded in
-`runs/route_closure.rst` and run 12 in `runs/route_fix.rst`. The two changes after freeze are not
-signed off (see below).
+## Release 1.0
+
+Release 1.0 is commit ae662ab. `make signoff` ran on a clean clone of that commit with an empty
+HOME (5 h 2 min, 18,094 s, on 24 December 2026), rebuilt the base (run 12) from the RTL, built both changes after freeze on it
+(runs 13 and 14), and signed off each level. The verdict per level:
+
+| Level | Verdict |
+|---|---|
+| Base, run 12 | SIGNOFF PASS: 28 checks passed, `signoff/pending` empty; the project's checks that it runs passed (clock insertion and skew, state loop's reserve, scan flush, four-state reset, size) |
+| First change after freeze (occupancy eviction), run 13 | not signed off. SIGNOFF FAIL: 24 passed; failed antenna (2 nets), slack (func setup -7.747 ns at slow, hold -0.201 ns), clocks (slew 435 ps), electrical (16 slews, 129 unbuffered ports), goals (3,197 cells added against 300) and record (no row of its own in `runs/signoff.csv`). The project's checks: scan flush and four-state reset pass; state loop -7.747 ns, slow-corner skew 0.887 ns and size fail |
+| Second change after freeze (quota-refusal flags), run 14, on the first | not signed off. SIGNOFF FAIL: 25 passed; failed slack (func setup -7.804 ns at slow, hold -0.202 ns), clocks (slew 435 ps), electrical (19 slews, 134 unbuffered ports), goals (331 cells against 300) and record (no row of its own). The project's checks: four-state reset passes, scan flush passes; state loop -7.804 ns, slow-corner skew 0.885 ns and size (355 with diodes) fail |
+
+The lock check reads N/A in a checkout that has no locked limits beside it; in this repository
+the copied limits match the lock. `runs/signoff.csv` holds the base's figures, written by `signoff
+run --record` in the clean-checkout run of commit 3c3527d; the release run gave the same figures.
+The table gives the targets of the specification against what was measured for the base, and the
+run that measured it. Runs are listed in `runs/index.rst`; run 12 is recorded in
+`runs/route_fix.rst`, and the release run with both changes in `runs/release_1_0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow corner, 5% OCV, 250 ps uncertainty | no negative slack | WNS +0.115 ns, TNS 0 | run 12, clean-checkout sign-off |
-| Setup, func, typical and fast corners | no negative slack | +1.725 ns and +2.498 ns | run 12, clean-checkout sign-off |
-| Setup, shift, slow corner | no negative slack | +22.64 ns | run 12, clean-checkout sign-off |
-| Hold, both modes, every corner | no negative slack | +0.124 ns slow, +0.080 ns typical, +0.023 ns fast | run 12, clean-checkout sign-off |
-| Slew, capacitance and fanout | Liberty's limits | every limit met at every corner; worst SRAM input slew 0.529 ns against 0.595 ns | run 12, clean-checkout sign-off |
+| Setup, func, slow corner, 5% OCV, 250 ps uncertainty | no negative slack | WNS +0.115 ns, TNS 0 | run 12, release 1.0 sign-off |
+| Setup, func, typical and fast corners | no negative slack | +1.725 ns and +2.498 ns | run 12, release 1.0 sign-off |
+| Setup, shift, slow corner | no negative slack | +22.64 ns | run 12, release 1.0 sign-off |
+| Hold, both modes, every corner | no negative slack | +0.124 ns slow, +0.080 ns typical, +0.023 ns fast | run 12, release 1.0 sign-off |
+| Slew, capacitance and fanout | Liberty's limits | every limit met at every corner; worst SRAM input slew 0.529 ns against 0.595 ns | run 12, release 1.0 sign-off |
 | State-loop setup slack at the slow corner | at least 1.0 ns | 1.787 ns, with 21,224 free sites (38,509 um2) within 50 um of the loop | run 12, `make check-loop` |
 | Read-hit latency | at most 7 cycles | 7 | bench, test=workload |
 | Read-hit throughput | 1.92 GB/s | 1.920 GB/s | bench, test=workload |
@@ -35,15 +43,15 @@ signed off (see below).
 | Core clock skew, every sink | at most 0.6 ns | 0.543 ns slow, 0.373 ns typical, 0.272 ns fast | run 12, `make check-clock` |
 | Utilization at the floorplan | 46% | 46.12% | run 12, `make check-size` |
 | Cells as placed | about 31,000 in the requirements; 69,500 within 10% in the specification's corrected plan | 69,552 after detailed placement, 78,475 in the final database | run 12, `make check-size` and sign-off |
-| Die area | at most 6,000,000 um2 | 5,955,395 um2 (2,978.8 by 1,999.3 um) | run 12, clean-checkout sign-off |
-| Static IR drop per rail | at most 3% | 0.104% on VDD (1.25 mV), 0.101% on VSS (1.22 mV), fed at the 2,034 points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes | run 12, clean-checkout sign-off |
-| Power on the workload | | 122.6 mW | run 12, clean-checkout sign-off |
+| Die area | at most 6,000,000 um2 | 5,955,395 um2 (2,978.8 by 1,999.3 um) | run 12, release 1.0 sign-off |
+| Static IR drop per rail | at most 3% | 0.104% on VDD (1.25 mV), 0.101% on VSS (1.22 mV), fed at the 2,034 points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes | run 12, release 1.0 sign-off |
+| Power on the workload | | 122.6 mW | run 12, release 1.0 sign-off |
 | Global route overflow | none | 0 | run 12 |
-| DRC and LVS | clean | 0 DRC violations (862 rules), LVS passes | run 12, clean-checkout sign-off |
+| DRC and LVS | clean | 0 DRC violations (862 rules), LVS passes | run 12, release 1.0 sign-off |
 | Scan chains | 8 on clk within 5%, 1 on hclk | 1,383 flops on each of chains 0 to 7, 452 on chain 8; flush passes on the routed netlist | run 12, `make check-scan` |
 | No control output unknown after reset | four-state simulation | passes on the routed netlist | run 12, `make check-reset` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | run 12, clean-checkout sign-off |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | run 12, clean-checkout sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | run 12, release 1.0 sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | run 12, release 1.0 sign-off |
 
 Die 2,978.8 by 1,999.3 um, core 2,938.6 by 1,954.3 um. The clock figures come from the project's
 own script over every register and SRAM clock pin on the extracted hand-off views; sign-off's own
@@ -103,32 +111,43 @@ database and apply it there, and `signoff/ucluelet_llc_eco1.toml` and `signoff/u
 sign off each revision against the same limits, with a `[frozen]` table and a goal of at most 300
 cells added or moved.
 
-Both changes have been applied to run 11's routed database (before the pin fix of run 12), each
-with `make eco1` and `make eco2` and their sign-off subsets, not yet by a clean-checkout `make
-signoff`. Neither revision is signed off.
+Both changes were built and signed off in the release 1.0 run (commit ae662ab, clean checkout),
+the first on run 12's routed database and the second on the first's. Neither revision is signed
+off. The figures below are that run's; `runs/release_1_0.rst` has the worst paths, the pictures and
+the causes.
 
-| Item | First change | Second change, on the first |
+| Item | First change, run 13 | Second change on the first, run 14 |
 |---|---|---|
-| Cells added, moved, removed | 2,331 (2,251 logic, 80 flops) and 145 diodes, 0, 1,791 and 14 diodes | 166 (146 logic, 20 flops) and 16 diodes, 0, 55 |
-| Against the limit of 300 added or moved, diodes counted | fails, 2,476 (`make check-eco-size-eco1`) | passes, 182 |
-| Nets rerouted, router violations | 3,069, 0 | 253, 0 |
-| Equivalence with the patched RTL | passes | passes |
-| Frozen placement, clock tree, pins and outline | passes | passes |
-| Setup, func, slow, typical and fast corners | -13.13 ns (TNS -5,713 ns, 1,455 endpoints), -4.04 ns, +0.95 ns | -13.08 ns (TNS -5,780 ns, 1,472 endpoints), -4.01 ns, +0.97 ns |
-| Hold, every corner | -0.166 ns slow, -0.046 ns fast | -0.173 ns slow, -0.049 ns fast |
-| Electrical, slow corner | 78 slews (tag macro A_WEN 4.44 ns), 3 capacitances, 7 fanouts | 88 slews, 3 capacitances, 9 fanouts |
-| State loop at the slow corner | -11.78 ns | -11.78 ns |
-| Clock skew at the slow corner | 0.786 ns (limit 0.6) | 0.768 ns |
-| Scan flush and four-state reset | pass, chains 1,393 flops each | pass, chains 1,394 to 1,395 |
-| Antenna repair | repair_antennas crashed; 145 diodes placed by the fallback in two rounds, 0 left | crashed; 16 diodes by the fallback, 0 left |
-| Run time | locate 324 s, edits and route 1,277 s, antennas about 27 min, finish 25 s | locate 175 s, edits and route 924 s, antennas 693 s, finish 19 s |
+| Verdict of its sign-off run | SIGNOFF FAIL, not signed off: 24 passed; failed antenna, slack, clocks, electrical, goals, record | SIGNOFF FAIL, not signed off: 25 passed; failed slack, clocks, electrical, goals, record |
+| Cells added (change's logic, new flops, repair), moved, removed | 3,197 (2,268, 80, 849) and 139 diodes; 0; 1,843 | 331 (146, 20, 165) and 24 diodes; 0; 55 |
+| Against the goal of at most 300 added or moved | fails: 3,336 with diodes in `make check-eco-size-eco1`, 3,197 in sign-off's goal | fails: 355 with diodes, 331 |
+| Nets rerouted, router violations, antenna nets left | 3,085, 0, 2 (state macro B_DIN[3] and B_DIN[11], ratios 524 and 495 against 200) | 254, 0, 0 |
+| Equivalence with the patched RTL (sign-off's equiv) | passes | passes |
+| Frozen ports, pins, pin order, outline, clock tree and placement | passes | passes |
+| DRC and LVS | 0 violations, LVS passes | 0 violations, LVS passes |
+| Setup, func, slow / typical / fast (WNS, TNS) | -7.747 ns (TNS -2,816 ns, 805 endpoints) / -1.432 ns (TNS -31.84 ns, 67) / +1.698 ns | -7.804 ns (TNS -2,844 ns, 809 endpoints) / -1.468 ns (TNS -35.01 ns, 86) / +1.698 ns |
+| Setup, shift, slow / typical / fast | +22.586 / +25.567 / +27.208 ns | +21.937 / +25.130 / +26.920 ns |
+| Hold, func and shift, slow / typical / fast | -0.201 ns (TNS -0.717 ns, 6 endpoints) / -0.102 ns (6) / -0.056 ns (5), at `replay_queue.data_bank[0].stored_data[36]` SCD | -0.202 ns (TNS -0.731 ns, 6) / -0.103 ns (6) / -0.057 ns (5), at the same pin |
+| Electrical | 16 slews at the slow corner, worst 2.753 ns at a new flop's SCE (limit 2.507 ns); 129 ports reach the change's logic with no buffer | 19 slews, worst 2.995 ns at the same SCE; 134 ports with no buffer (ahb_haddr, ahb_hwdata and others) |
+| Clocks | slew 435 ps at the typical corner on 42 pins of clock gate copies' nets (limit 150 ps) | 435 ps on 47 pins |
+| State loop at the slow corner (`make check-loop-eco1`) | -7.747 ns, reserve 1.0 ns | -7.804 ns |
+| Clock insertion and skew at the slow corner (`make check-clock-eco1`) | insertion 2.703 ns, skew 0.887 ns (limit 0.6): fails; typical 0.546 ns and fast 0.346 ns pass | insertion 2.704 ns, skew 0.885 ns: fails; typical 0.545 ns and fast 0.346 ns pass |
+| Scan chains and flush (`make check-scan-eco1`) | 8 chains of 1,393 flops on clk (spread 0%), 452 on hclk; flush passes | chains of 1,394 to 1,395 on clk, 460 on hclk; passes |
+| Four-state reset (`make check-reset-eco1`) | passes | passes |
+| Run time | locate 316 s, edits with repair and route 1,358 s, antennas 1,789 s (3 rounds by hand), finish 19 s, views 87 to 100 s a corner | locate 189 s, edits with repair and route 948 s, antennas 1,491 s (2 rounds), finish 24 s, views 82 to 97 s |
 
-The changed cones are copied from the patched netlist as synthesized, with no buffering or sizing,
-so a new cell drives up to 32 loads, and new logic on the state loop and the tag macros' enables
-is placed in the free sites where it fits. A timing and electrical repair limited to the new cells
-is the next step, and the first change stays about eight times over its budget: two designs of its
-RTL patch synthesized to about 1,100 and 983 added cells before location.
-Release 1.0 is not declared, because no clean-checkout `make signoff` has yet run at every level.
+The first change puts about 12.5 ns of new logic and repair buffers, some 30 cells, into the
+state loop (from
+`state_loop.bypass_2` to the state macros' port B data), against a reserve of 1.0 ns, and its RTL
+patch synthesizes to about eight times its budget of 300 cells; two designs of the patch came to
+about 1,100 and 983 cells before location. A design of the patch that keeps the loop's depth and
+its budget is the open work; repair on the routed database cannot recover it. Both revisions also
+carry misses from the way new flops join the scan chains and the clock tree: a new flop on a
+clock gate copy's net raised the clock slew there to 435 ps at the typical corner, and a new flop's
+scan enable, taken from the neighbour with the fewest loads, sees 2.75 ns of slew. A scan data path
+from `completion.stage_p5[44]` into `replay_queue.data_bank[0].stored_data[36]` misses hold by
+0.20 ns at the slow corner, where the base has +0.124 ns at worst; the change's edits of chains and
+clocks bring it, and its cause is not yet traced further.
 
 ## Open items
 
@@ -137,8 +156,13 @@ Release 1.0 is not declared, because no clean-checkout `make signoff` has yet ru
 - The timing repair on the routed database (`make eco`) is out of the chain. On run 11 it fixed
   the three hold misses that the flow's own timing sees, but made setup -0.258 ns and the tag
   macros' input slew 1.16 ns.
-- The two changes after freeze fail timing, the electrical limits, the state loop's reserve and
-  slow-corner skew, and the first exceeds its cell budget about eightfold, as described above.
-- The revisions were built on run 11's database, not on run 12's, and their hand-off views were
-  not written.
+- Neither change after freeze is signed off: see the release table above for each miss. The first
+  change needs a new design of its RTL patch, for the state loop's depth and its cell budget.
+- The repair of a change's nets works on placement parasitics, and left its hold misses at scan
+  data pins as they were; the second change's repair took it over its budget of 300 cells.
+- The hand-off of the revisions (`make handoff-eco1`, `make handoff-eco2`) is not part of `make
+  signoff`; the second revision's was built from the working database of the same commit, whose
+  change summaries equal the release run's.
+- `runs/signoff.csv` has no row for either revision, so sign-off's record check fails on both;
+  `signoff-run-eco1` and `signoff-run-eco2` do not pass `--record`.
 - The state array has no protection of its own, as the specification's known limits say.
