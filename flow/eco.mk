@@ -75,6 +75,28 @@ eco1 eco2: %: %-source
 	  "nets_rerouted", "router_violations")))'
 	@cat $(ECO_BUILD)/$@/reports/eco_antenna.txt
 
+# A trial of another way of building a change: the edit list again with
+# ECO_LOCATE_OPTIONS, and the edits placed and repaired with ECO_REPAIR_ROUNDS,
+# up to the slack of the legalised placement (reports/trial.json); nothing is
+# routed. It reads the inputs that the change's own locate stage wrote, so it
+# runs after `make eco1` or `make eco2` and leaves their stages alone.
+ECO_TRIAL_NAME = trial
+ECO_LOCATE_OPTIONS =
+ECO_REPAIR_ROUNDS = 1
+.PHONY: eco1-trial eco2-trial
+eco1-trial eco2-trial: %-trial:
+	@mkdir -p $(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/reports $(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/logs
+	python3 flow/eco/locate.py --liberty $(SLOW_LIB) --start $(ECO_BUILD)/$*/start.json \
+	  --synth $(ECO_BUILD)/$*/synth.json --generic-old $(ECO_BUILD)/$*/generic_before.json \
+	  --generic-new $(ECO_BUILD)/$*/generic_after.json --prefix $* --work $(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/proofs \
+	  --edits $(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/edits.json $(ECO_LOCATE_OPTIONS) \
+	  > $(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/logs/locate.log 2>&1
+	env BACK=$(ECO_BUILD)/$*-$(ECO_TRIAL_NAME) ECO_START_ODB=$(ECO_START_$*) \
+	  ECO_EDITS=$(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/edits.json ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_TRIAL=1 \
+	  ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) $(ECO_OPENROAD_PYTHON) flow/eco/apply.py \
+	  > $(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/logs/apply.log 2>&1
+	@cat $(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/reports/trial.json
+
 ECO_LEVELS = eco1 eco2
 
 # Views of a revision, one session a corner as for the base
@@ -139,13 +161,17 @@ checks-eco1 checks-eco2: checks-%: check-clock-% check-scan-% check-reset-% chec
 
 # Sign-off of a revision runs in its patched copy, whose configuration names
 # the copy's design.json and reaches the databases through a link named build.
-# The [frozen] exceptions are written there from the revision's edit list.
+# The [frozen] exceptions are written there from the revision's edit list. The
+# run records its figures, as the base's does, in the copy's runs/signoff.csv,
+# which starts as the checkout's. The revision's rows are committed from there
+# by hand, since the base's run writes the checkout's file at the same time.
 ECO_SIGNOFF_OUT = $(ECO_ROOT)/signoff/$(DESIGN)_$*
 signoff-run-eco1 signoff-run-eco2: signoff-run-%: %-views
 	@ln -sfn $(ECO_ROOT) $(ECO_BUILD)/$*/src/build
 	@cd $(ECO_BUILD)/$*/src && python3 $(CURDIR)/flow/eco/frozen_table.py $* $(realpath $(ECO_START_$*))
-	@mkdir -p $(dir $(ECO_SIGNOFF_OUT))
-	cd $(ECO_BUILD)/$*/src && signoff run signoff/$(DESIGN)_$*.toml --out $(ECO_SIGNOFF_OUT)
+	@mkdir -p $(dir $(ECO_SIGNOFF_OUT)) $(ECO_BUILD)/$*/src/runs
+	@cp runs/signoff.csv $(ECO_BUILD)/$*/src/runs/signoff.csv
+	cd $(ECO_BUILD)/$*/src && signoff run signoff/$(DESIGN)_$*.toml --out $(ECO_SIGNOFF_OUT) --record
 
 signoff-eco1 signoff-eco2: signoff-%: %-views
 	@status=0; \

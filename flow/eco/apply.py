@@ -299,6 +299,28 @@ def distance(first, second):
 
 
 chain_report = []
+flop_leaf = {}
+
+# New flops are legalised first, where their logic puts them, with every other
+# cell locked. Each then takes the leaf of its clock whose driver lies nearest,
+# and one that lies over 100 um from every leaf with room moves to its leaf's
+# flops. On run 13 every flop was put at the centre of its leaf's flops and
+# legalised with the logic: two landed some 160 um from their leaf, and the
+# clock gate copy that drives it then saw 435 ps of slew.
+flop_names = {flop["name"] for flop in edits["new_flops"]}
+locked = []
+for inst in block.getInsts():
+    if inst.getName() not in flop_names and inst.getPlacementStatus() == "PLACED":
+        inst.setPlacementStatus("LOCKED")
+        locked.append(inst)
+tcl("detailed_placement")
+for inst in locked:
+    inst.setPlacementStatus("PLACED")
+for inst in created:
+    inst.setPlacementStatus("LOCKED" if inst.getName() in flop_names else "PLACED")
+
+LEAF_REACH = 100
+moved_to_leaf = []
 for flop in edits["new_flops"]:
     inst = inst_named(flop["name"])
     here = center(inst)
@@ -313,56 +335,104 @@ for flop in edits["new_flops"]:
         if source != wanted:
             continue
         loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-        flops_here = [iterm.getInst() for iterm in loads if iterm.getInst().getMaster().getName() in scan_masters]
         if len(loads) >= 8:
             continue
-        spread = min(distance(here, center(inst)) for inst in flops_here)
-        rank = (not pure, spread)
+        rank = (not pure, distance(here, center(driver(net).getInst())))
         if best is None or rank < best[0]:
             best = (rank, net)
     if best is None:
         raise SystemExit(f"no leaf of {clock['name']} with room for {flop['name']}")
     connect(inst, "CLK", best[1])
-    leaf = best[1].getName()
-    # The flop sits among the leaf's other flops, so that its clock wire is
-    # as short as theirs and the leaf's skew stays as built
-    sinks = [center(iterm.getInst()) for iterm in best[1].getITerms()
-             if iterm.isInputSignal() and iterm.getInst().getName() != flop["name"]
-             and iterm.getInst().getMaster().getName() in scan_masters]
-    x = sum(point[0] for point in sinks) / len(sinks)
-    y = sum(point[1] for point in sinks) / len(sinks)
-    width = inst.getMaster().getWidth()
-    height = inst.getMaster().getHeight()
-    inst.setLocation(int(x - width / 2), int(y - height / 2))
-    here = center(inst)
+    flop_leaf[flop["name"]] = best[1]
+    # A flop far from every leaf of its clock moves to the centre of its leaf's flops
+    if best[0][1] > LEAF_REACH * block.getDbUnitsPerMicron():
+        sinks = [center(iterm.getInst()) for iterm in best[1].getITerms()
+                 if iterm.isInputSignal() and iterm.getInst().getName() != flop["name"]
+                 and iterm.getInst().getMaster().getName() in scan_masters]
+        x = sum(point[0] for point in sinks) / len(sinks)
+        y = sum(point[1] for point in sinks) / len(sinks)
+        inst.setPlacementStatus("PLACED")
+        inst.setLocation(int(x - inst.getMaster().getWidth() / 2), int(y - inst.getMaster().getHeight() / 2))
+        moved_to_leaf.append(inst)
+if moved_to_leaf:
+    moved_names = {inst.getName() for inst in moved_to_leaf}
+    locked = []
+    for inst in block.getInsts():
+        if inst.getName() not in moved_names and inst.getPlacementStatus() == "PLACED":
+            inst.setPlacementStatus("LOCKED")
+            locked.append(inst)
+    tcl("detailed_placement")
+    for inst in locked:
+        inst.setPlacementStatus("PLACED")
+    for inst in moved_to_leaf:
+        inst.setPlacementStatus("LOCKED")
+far = max((distance(center(inst_named(name)), center(driver(flop_leaf[name]).getInst())) for name in flop_names),
+          default=0)
+step(f"placed the new flops, {len(moved_to_leaf)} of them at their leaf, at most "
+     f"{far / block.getDbUnitsPerMicron():.1f} um from their clock leaf's driver")
 
-    # A gated flop joins a chain of the port above its gate
+for flop in edits["new_flops"]:
+    inst = inst_named(flop["name"])
+    here = center(inst)
+    leaf_net = flop_leaf[flop["name"]]
+    leaf = leaf_net.getName()
+    on_leaf = {iterm.getInst().getName() for iterm in leaf_net.getITerms() if iterm.isInputSignal()}
+
+    # A gated flop joins a chain of the port above its gate, next to a flop of
+    # its own leaf where the chain has one, since a link between leaves can
+    # miss hold on its scan data pin (run 13: -0.20 ns at the slow corner)
     root = clock_port(inst)
     candidates = [port for port, clock_name in chain_clock.items() if clock_name == root]
     if not candidates:
         raise SystemExit(f"no scan chain of {root} for {flop['name']}")
-    port = min(candidates, key=lambda port: len(chains[port]))
-    members = chains[port]
+    # Chains within two flops of the shortest keep the balance
+    shortest = min(len(chains[port]) for port in candidates)
     choice = None
-    for index in range(len(members) - 1):
-        previous = inst_named(members[index])
-        following_flop = inst_named(members[index + 1])
-        data = following_flop.findITerm("D").getNet()
-        if data is not None and data == previous.findITerm("Q").getNet():
+    for port in candidates:
+        members = chains[port]
+        if len(members) > shortest + 2:
             continue
-        cost = distance(center(previous), here) + distance(here, center(following_flop)) - \
-            distance(center(previous), center(following_flop))
-        if choice is None or cost < choice[0]:
-            choice = (cost, index)
-    index = choice[1]
+        for index in range(len(members) - 1):
+            previous = inst_named(members[index])
+            following_flop = inst_named(members[index + 1])
+            data = following_flop.findITerm("D").getNet()
+            if data is not None and data == previous.findITerm("Q").getNet():
+                continue
+            cost = distance(center(previous), here) + distance(here, center(following_flop)) - \
+                distance(center(previous), center(following_flop))
+            rank = (members[index] not in on_leaf, cost)
+            if choice is None or rank < choice[0]:
+                choice = (rank, port, index)
+    rank, port, index = choice
+    members = chains[port]
+    previous = inst_named(members[index])
     following_flop = inst_named(members[index + 1])
-    scan_data = following_flop.findITerm("SCD").getNet()
-    connect(inst, "SCD", scan_data)
-    connect(following_flop, "SCD", inst.findITerm("Q").getNet())
-    enables = [inst_named(members[index]).findITerm("SCE").getNet(), following_flop.findITerm("SCE").getNet()]
+    # After a flop of its own leaf, the new flop reads the link where it still
+    # carries only scan data, and hands its own output to the rest of the
+    # link, with any hold buffers on it, since the two flops are clocked alike.
+    # A repeater whose output also serves other loads stays on the old flop:
+    # on the first build of run 15 one fed a clock gate's enable as well, and
+    # 129 registers behind that gate changed function.
+    sink = (following_flop, "SCD")
+    net = following_flop.findITerm("SCD").getNet()
+    previous_output = previous.findITerm("Q").getNet()
+    if not rank[0]:
+        while net is not None and net != previous_output:
+            source = driver(net)
+            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
+                     and iterm.getInst().getMaster().getName() not in fill | {"sg13g2_antenna"}]
+            if len(loads) != 1 or not isinstance(source, odb.dbITerm) or not repeater(source.getInst()):
+                break
+            sink = (source.getInst(), "A")
+            net = source.getInst().findITerm("A").getNet()
+    connect(inst, "SCD", net)
+    connect(sink[0], sink[1], inst.findITerm("Q").getNet())
+    # The scan enable comes from the neighbour's net with the fewest loads
+    enables = [previous.findITerm("SCE").getNet(), following_flop.findITerm("SCE").getNet()]
     connect(inst, "SCE", min(enables, key=lambda net: net.getITermCount()))
     members.insert(index + 1, flop["name"])
-    chain_report.append(f"{flop['name']}: clock leaf {leaf}, {port} after {members[index]}")
+    chain_report.append(f"{flop['name']}: clock leaf {leaf}, {port} after {members[index]}"
+                        f"{'' if rank[0] else ', on its leaf'}")
 for line in chain_report:
     print(line)
 step(f"clocked and stitched {len(edits['new_flops'])} new flops")
@@ -379,9 +449,11 @@ for inst in block.getInsts():
 tcl("detailed_placement")
 for inst in held:
     inst.setPlacementStatus("PLACED")
+for inst in created:
+    inst.setPlacementStatus("PLACED")
 tcl("check_placement -verbose")
 tcl("global_connect")
-step("placed the new cells with every other cell locked")
+step("placed the new cells with every other cell and the new flops locked")
 
 # Repair of the change's own nets
 # The copied cones come from synthesis unsized and unbuffered: on run 11's
@@ -486,6 +558,81 @@ for inst in held:
 tcl("check_placement -verbose")
 tcl("global_connect")
 step(f"repair added {len(repaired)} cells; placed them with every other cell locked")
+
+# Further rounds of repair on the legalised placement, where asked for. Each
+# frees the cells and nets that the change and the rounds before it added.
+rounds = int(os.environ.get("ECO_REPAIR_ROUNDS", "1"))
+for round_number in range(2, rounds + 1):
+    tcl("estimate_parasitics -placement")
+    repair_slack[f"round{round_number}_before"] = worst(f"round {round_number}: estimated slack before repair")
+    new_now = {inst.getName() for inst in block.getInsts() if inst.getName() not in before}
+    free_nets = set()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND", "CLOCK") or net.getName() in clock_nets:
+            continue
+        if net.getName() in touched or net.getName() in added_nets or \
+                any(iterm.getInst().getName() in new_now for iterm in net.getITerms()):
+            free_nets.add(net.getName())
+    free_insts = set(new_now)
+    for name in free_nets:
+        free_insts.update(iterm.getInst().getName() for iterm in block.findNet(name).getITerms())
+    held_nets = [net for net in block.getNets()
+                 if net.getSigType() not in ("POWER", "GROUND") and net.getName() not in free_nets]
+    held_insts = [inst for inst in block.getInsts() if inst.getName() not in free_insts]
+    base_free = [inst for inst in block.getInsts() if inst.getName() in free_insts and inst.getName() in before]
+    for inst in held_insts:
+        inst.setDoNotTouch(True)
+    for net in held_nets:
+        net.setDoNotTouch(True)
+    must("repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN)")
+    must("repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 "
+         "-skip_pin_swap -skip_gate_cloning -skip_buffer_removal")
+    tcl("unset_case_analysis [get_ports scan_en]")
+    must("repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) "
+         "-skip_pin_swap -skip_gate_cloning -skip_buffer_removal")
+    tcl("set_case_analysis 0 [get_ports scan_en]")
+    for inst in base_free:
+        if inst.getMaster().getName() != before[inst.getName()][2]:
+            inst.swapMaster(db.findMaster(before[inst.getName()][2]))
+            restored += 1
+    for inst in held_insts:
+        inst.setDoNotTouch(False)
+    for net in held_nets:
+        net.setDoNotTouch(False)
+    held = []
+    for inst in block.getInsts():
+        if inst.getName() in before and inst.getPlacementStatus() == "PLACED":
+            inst.setPlacementStatus("LOCKED")
+            held.append(inst)
+    tcl("detailed_placement")
+    for inst in held:
+        inst.setPlacementStatus("PLACED")
+    tcl("check_placement -verbose")
+    tcl("global_connect")
+    step(f"round {round_number} of repair; new cells legalised with every other cell locked")
+    repaired = [inst for inst in block.getInsts() if inst.getName() not in before and inst.getName() not in new_names]
+    created = [inst for inst in block.getInsts() if inst.getName() not in before]
+
+# A trial ends here, with the slack that placement parasitics give, so that a
+# way of building the change is judged before it is routed.
+if os.environ.get("ECO_TRIAL") == "1":
+    tcl("estimate_parasitics -placement")
+    repair_slack["placed"] = worst("estimated slack of the legalised placement")
+    loop_report = os.path.join(reports, "trial_loop.rpt")
+    tcl("report_checks -path_delay max -corner slow -fields {fanout cap slew} "
+        f"-to [get_pins {{state_loop.state_*.u_macro/B_DIN*}}] > {loop_report}")
+    tcl(f"report_checks -path_delay min -corner slow -fields {{fanout cap slew}} >> {loop_report}")
+    loop = open(loop_report).read()
+    loop_slack = re.findall(r"(-?\d+\.\d+)\s+slack", loop)
+    if not loop_slack:
+        raise SystemExit("no slack in the state loop's report")
+    trial = {"cells_added": len(created), "logic_added": len(edits["added_cells"]),
+             "repair_added": len(repaired), "estimated_slack": repair_slack,
+             "state_loop_slack": float(loop_slack[0])}
+    with open(os.path.join(reports, "trial.json"), "w") as handle:
+        json.dump(trial, handle, indent=1)
+    print(json.dumps(trial, indent=1))
+    raise SystemExit(0)
 
 moved = []
 for inst in block.getInsts():
