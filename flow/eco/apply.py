@@ -1,4 +1,5 @@
 # Edits of a functional change on the routed database, then an incremental route
+import bisect
 import json
 import os
 import re
@@ -319,8 +320,84 @@ for inst in locked:
 for inst in created:
     inst.setPlacementStatus("LOCKED" if inst.getName() in flop_names else "PLACED")
 
+# A clock gate copy drives its leaf with the smallest gate, so a flop on such
+# a leaf moves to it from much closer than to a clock buffer. On run 15 two
+# flops 95 and 115 um from a gate copy gave its leaf 239 ps of slew at the
+# typical corner, and the copy's own flop a hold miss at its scan data pin.
 LEAF_REACH = 100
+GATE_REACH = 20
+
+# Free sites of each row, for flops that go next to a clock gate. The legaliser
+# put such a flop where the rows had room, up to 137 um from its gate on run
+# 15, so the flop takes the free place nearest the gate, and the gate copy of
+# its clock with the nearest free place is chosen.
+row_height = None
+row_spans = {}
+for row in block.getRows():
+    box = row.getBBox()
+    row_height = box.yMax() - box.yMin()
+    row_spans.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), row.getSite().getWidth(), row.getOrient()))
+taken = {y: [] for y in row_spans}
+logic_names = {inst.getName() for inst in created} - flop_names
+
+
+def take(box, keep_sorted=False):
+    for y in taken:
+        if y < box.yMax() and y + row_height > box.yMin():
+            if keep_sorted:
+                bisect.insort(taken[y], (box.xMin(), box.xMax()))
+            else:
+                taken[y].append((box.xMin(), box.xMax()))
+
+
+for inst in block.getInsts():
+    if inst.getName() not in logic_names and inst.isPlaced():
+        take(inst.getBBox())
+for blockage in block.getBlockages():
+    if not blockage.isSoft():
+        take(blockage.getBBox())
+for y in taken:
+    taken[y].sort()
+
+
+def free_place(point, width, reach):
+    """The free, site-aligned place for a cell of this width nearest the point"""
+    best = None
+    for y, spans in row_spans.items():
+        dy = abs(y + row_height / 2 - point[1])
+        if dy > reach:
+            continue
+        cells = taken[y]
+        for x0, x1, site, orient in spans:
+            low = max(x0, point[0] - reach)
+            high = min(x1, point[0] + reach)
+            if high - low < width:
+                continue
+            edge = x0 + -(-(low - x0) // site) * site
+            index = max(bisect.bisect_left(cells, (edge, edge)) - 1, 0)
+            while edge + width <= high:
+                if index < len(cells) and cells[index][0] < high:
+                    left, right = cells[index]
+                    index += 1
+                    if right <= edge:
+                        continue
+                else:
+                    left, right = high, high
+                gap_end = min(left, high)
+                if gap_end - edge >= width:
+                    x = edge + (point[0] - width / 2 - edge) // site * site
+                    x = int(min(max(x, edge), edge + (gap_end - edge - width) // site * site))
+                    cost = abs(x + width / 2 - point[0]) + dy
+                    if best is None or cost < best[0]:
+                        best = (cost, x, y, orient)
+                if right >= high:
+                    break
+                edge = x0 + -(-(max(edge, right) - x0) // site) * site
+    return best
+
+
 moved_to_leaf = []
+placed_at_gate = []
 for flop in edits["new_flops"]:
     inst = inst_named(flop["name"])
     here = center(inst)
@@ -337,14 +414,33 @@ for flop in edits["new_flops"]:
         loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
         if len(loads) >= 8:
             continue
-        rank = (not pure, distance(here, center(driver(net).getInst())))
+        leaf_driver = driver(net).getInst()
+        rank = (not pure, distance(here, center(leaf_driver)))
+        if leaf_driver.findITerm("GCLK") is not None:
+            place = free_place(center(leaf_driver), inst.getMaster().getWidth(),
+                               2 * GATE_REACH * block.getDbUnitsPerMicron())
+            room = place is not None and place[0] <= GATE_REACH * block.getDbUnitsPerMicron()
+            rank = (not pure, not room, rank[1])
         if best is None or rank < best[0]:
             best = (rank, net)
     if best is None:
         raise SystemExit(f"no leaf of {clock['name']} with room for {flop['name']}")
     connect(inst, "CLK", best[1])
     flop_leaf[flop["name"]] = best[1]
-    # A flop far from every leaf of its clock moves to the centre of its leaf's flops
+    leaf_driver = driver(best[1]).getInst()
+    place = None
+    if leaf_driver.findITerm("GCLK") is not None:
+        place = free_place(center(leaf_driver), inst.getMaster().getWidth(),
+                           2 * GATE_REACH * block.getDbUnitsPerMicron())
+    if place is not None:
+        cost, x, y, orient = place
+        inst.setPlacementStatus("PLACED")
+        inst.setOrient(orient)
+        inst.setLocation(x, y)
+        take(inst.getBBox(), keep_sorted=True)
+        placed_at_gate.append(inst)
+        continue
+    # A flop far from its leaf's driver moves to the centre of its leaf's flops
     if best[0][1] > LEAF_REACH * block.getDbUnitsPerMicron():
         sinks = [center(iterm.getInst()) for iterm in best[1].getITerms()
                  if iterm.isInputSignal() and iterm.getInst().getName() != flop["name"]
@@ -354,6 +450,8 @@ for flop in edits["new_flops"]:
         inst.setPlacementStatus("PLACED")
         inst.setLocation(int(x - inst.getMaster().getWidth() / 2), int(y - inst.getMaster().getHeight() / 2))
         moved_to_leaf.append(inst)
+# The legaliser checks the places next to the gates too
+moved_to_leaf += placed_at_gate
 if moved_to_leaf:
     moved_names = {inst.getName() for inst in moved_to_leaf}
     locked = []
@@ -366,10 +464,16 @@ if moved_to_leaf:
         inst.setPlacementStatus("PLACED")
     for inst in moved_to_leaf:
         inst.setPlacementStatus("LOCKED")
-far = max((distance(center(inst_named(name)), center(driver(flop_leaf[name]).getInst())) for name in flop_names),
-          default=0)
-step(f"placed the new flops, {len(moved_to_leaf)} of them at their leaf, at most "
-     f"{far / block.getDbUnitsPerMicron():.1f} um from their clock leaf's driver")
+far = {True: 0, False: 0}
+for name in flop_names:
+    leaf_driver = driver(flop_leaf[name]).getInst()
+    gated = leaf_driver.findITerm("GCLK") is not None
+    far[gated] = max(far[gated], distance(center(inst_named(name)), center(leaf_driver)))
+step(f"placed the new flops, {len(placed_at_gate)} next to their clock gate and "
+     f"{len(moved_to_leaf) - len(placed_at_gate)} "
+     f"more at their leaf, at most "
+     f"{far[False] / block.getDbUnitsPerMicron():.1f} um from a clock buffer and "
+     f"{far[True] / block.getDbUnitsPerMicron():.1f} um from a clock gate that drives their leaf")
 
 for flop in edits["new_flops"]:
     inst = inst_named(flop["name"])
