@@ -160,3 +160,33 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (router and DRC deck)
      - 3,338,491 (cells and macros, final)
      - :doc:`release_1_0`
+   * - 15
+     - sign-off (first change after freeze, on run 12, commit 778ac2f)
+     - -7.884 (slow, extracted)
+     - -2,545 (slow, extracted)
+     - 22.46 (slow, extracted)
+     - -0.006 (slow, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,334,238 (cells and macros, final)
+     - :doc:`eco_new_flops`
+   * - 16
+     - sign-off (second change after freeze, on run 15, commit 778ac2f)
+     - -7.897 (slow, extracted)
+     - -2,557 (slow, extracted)
+     - 21.34 (slow, extracted)
+     - -0.006 (slow, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,340,412 (cells and macros, final)
+     - :doc:`eco_new_flops`
+   * - 17
+     - sign-off (first change after freeze, on run 12, commit 69eae5d, working build)
+     - -7.569 (slow, extracted)
+     - -2,516 (slow, extracted)
+     - 22.48 (slow, extracted)
+     - +0.051 (fast, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,334,134 (cells and macros, final)
+     - :doc:`eco_new_flops`

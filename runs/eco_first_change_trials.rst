@@ -1,0 +1,93 @@
+First change after freeze: three ways of building it
+=====================================================
+
+The first change (occupancy eviction) misses setup in the state loop by several nanoseconds on
+every build so far, and it adds about ten times its budget of 300 cells. This record keeps the
+three ways of building it that were tried, so that the miss stands with its best figure and its cause.
+
+Where the time goes
+-------------------
+
+The change's RTL adds the owner compare of each way, the uncached decision and the writeback that
+an uncached WRITE needs to the victim choice, a few gates ahead of the PLRU pick in a loop that
+had 1.79 ns of slack at the slow corner on run 12. The locator cuts the database at the signals
+that it can match by function (``candidates``, ``no_victim``, ``victim_way``, ``victim_state``,
+``victim_dirty`` and others), but ``miss_resources``, ``miss_start`` and the next-state vector
+have no net of their old function in the database, so the points behind them, the state macros'
+port B data and the bypass registers, are rebuilt whole from the synthesis.
+
+On run 13's worst loop path, 27 logic cells lie between the bypass register and ``B_DIN[4]``, 24
+of them new, against 22 on run 12's worst path. The new ones take 12.5 ns where run 12's take
+6.2 ns, since they are small cells on long wires: legalised among the locked cells of the base,
+some moved over 200 um, and three of them drive 100 to 250 fF with 1.2 to 1.45 ns of slew
+(``eco1_cell261``, ``eco1_cell1916``, ``eco1_cell1917``).
+
+The three ways
+--------------
+
+1. Copy the changed cones as synthesis left them (run 11). The new cells were unsized and
+   unbuffered: a tag macro's write enable saw 4.44 ns of slew and setup missed by 13.13 ns at the
+   slow corner after routing.
+2. Repair the change's own nets before routing (runs 13 and 15). ``repair_design``,
+   ``repair_timing -setup`` and ``-hold`` run on placement parasitics with every other cell and
+   net held. This is the way that ``make eco1`` builds today.
+3. Build the change from the RTL's own logic, or repair it again after each legalisation
+   (trials below). ``locate.py --rebuild-from-rtl`` builds new logic gate by gate from the
+   changed RTL, reading database nets of the same function wherever they exist, and never copies a
+   cone of the synthesis where the RTL's logic serves; it builds the points that are still wrong
+   after the cuts from the RTL's logic too. ``ECO_REPAIR_ROUNDS = 3`` repairs again on the
+   legalised placement, twice.
+
+Trials
+------
+
+Each trial is ``make eco1-trial`` (commit 778ac2f, 4 threads) on run 12's database: the
+edit list is made again, and ``apply.py`` places, repairs and legalises the edits and stops
+before routing, with parasitics estimated from placement. The last column is the worst path into
+the state macros' port B (``reports/trial.json``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Logic cells of the change
+     - Cells that repair added
+     - Slow setup after repair, before legalising (ns)
+     - Slow setup of the legalised placement (ns)
+     - State loop (ns)
+   * - ``one``: as ``make eco1`` builds it
+     - 2,268
+     - 901
+     - -3.255
+     - -5.675
+     - -5.47
+   * - ``rtl``: ``ECO_LOCATE_OPTIONS=--rebuild-from-rtl``
+     - 3,506
+     - 654
+     - -3.330
+     - -8.879
+     - -8.60
+   * - ``rounds``: ``ECO_REPAIR_ROUNDS=3``
+     - 2,268
+     - 1,227
+     - -3.255 (first round)
+     - -7.315
+     - -7.03
+
+Building from the RTL's logic added 1,238 more cells and came out 3 ns worse once legalised: the
+RTL's two-input gates are deeper than the synthesis's cells, and 148 points still had to be
+rebuilt whole, since the RTL leaves some values open that synthesis fixes. Repeated repair
+did no better: each round placed its buffers where the nets needed them, legalising then moved
+some of them far, and the slack of the legalised placement went from -5.675 ns after the first
+round to -6.901 ns after the second and -7.315 ns after the third, with 326 more cells. Its worst
+loop path then passes 28 repair buffers, four of them in a row behind one new cell.
+
+What is left
+------------
+
+None of the three ways reaches the loop's reserve. A build that meets it has to keep the database's own
+logic behind the victim choice, which means a patch whose changed signals all have a net of their
+old function in the database, or a search for such patch points that the locator does not make.
+The cell count has the same root, and another: the fill buffer's shared write input, which takes
+the merged beat of an uncached WRITE, is 129 bits wide and needs a multiplexer on each. Both stay
+open in the README.

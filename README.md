@@ -24,7 +24,8 @@ HOME (5 h 2 min, 18,094 s, on 24 December 2026), rebuilt the base (run 12) from 
 
 The lock check reads N/A in a checkout that has no locked limits beside it; in this repository
 the copied limits match the lock. `runs/signoff.csv` holds the base's figures, written by `signoff
-run --record` in the clean-checkout run of commit 3c3527d; the release run gave the same figures.
+run --record` in the clean-checkout run of commit 3c3527d (the release run gave the same figures), and
+those of run 17 for the first revision and run 16 for the second.
 The table gives the targets of the specification against what was measured for the base, and the
 run that measured it. Runs are listed in `runs/index.rst`; run 12 is recorded in
 `runs/route_fix.rst`, and the release run with both changes in `runs/release_1_0.rst`.
@@ -137,32 +138,83 @@ the causes.
 | Run time | locate 316 s, edits with repair and route 1,358 s, antennas 1,789 s (3 rounds by hand), finish 19 s, views 87 to 100 s a corner | locate 189 s, edits with repair and route 948 s, antennas 1,491 s (2 rounds), finish 24 s, views 82 to 97 s |
 
 The first change puts about 12.5 ns of new logic and repair buffers, some 30 cells, into the
-state loop (from
-`state_loop.bypass_2` to the state macros' port B data), against a reserve of 1.0 ns, and its RTL
-patch synthesizes to about eight times its budget of 300 cells; two designs of the patch came to
-about 1,100 and 983 cells before location. A design of the patch that keeps the loop's depth and
-its budget is the open work; repair on the routed database cannot recover it. Both revisions also
-carry misses from the way new flops join the scan chains and the clock tree: a new flop on a
-clock gate copy's net raised the clock slew there to 435 ps at the typical corner, and a new flop's
-scan enable, taken from the neighbour with the fewest loads, sees 2.75 ns of slew. A scan data path
-from `completion.stage_p5[44]` into `replay_queue.data_bank[0].stored_data[36]` misses hold by
-0.20 ns at the slow corner, where the base has +0.124 ns at worst; the change's edits of chains and
-clocks bring it, and its cause is not yet traced further.
+state loop (from `state_loop.bypass_2` to the state macros' port B data), against a reserve of
+1.0 ns, and its RTL patch synthesizes to about eight times its budget of 300 cells.
+`runs/eco_first_change_trials.rst` keeps the three ways of building it that were tried: the
+synthesis's cones as they are (run 11, -13.13 ns), repaired on placement parasitics (runs 13 and
+15), and built from the RTL's own logic or repaired again after each legalisation (trials at
+placement, -8.88 and -7.32 ns against -5.68 ns for the way that `make eco1` takes). None reaches
+the reserve, because the locator rebuilds the points behind `miss_start` whole: the database has
+no net of its old function. A patch that keeps the database's logic behind the victim choice is
+the open work, and so is its cell budget.
+
+### Runs 15 to 17
+
+`make signoff` ran again on a clean clone of commit 778ac2f with an empty HOME (3 h 59 min, 14,354
+s, on 25 December 2026). It rebuilt the base, which signed off again (SIGNOFF PASS, 28 checks, the
+same figures as release 1.0), and both changes on it as runs 15 and 16. That commit places a new
+flop near a clock leaf with room, joins it to its scan chain beside a flop of its own leaf, lets
+new logic read an input port through its buffer, and records each revision's figures. Release 1.0
+stays the declared release. Run 17 is the first change alone again, from the working build, with
+its gated flops placed next to their clock gate. `runs/eco_new_flops.rst` has the causes and the
+worst paths.
+
+| Item | First change, run 15 | Second change on the first, run 16 | First change, run 17 |
+|---|---|---|---|
+| Commit and build | 778ac2f, clean checkout | 778ac2f, clean checkout | 69eae5d, working build |
+| Verdict | SIGNOFF FAIL, not signed off: 25 passed; failed slack, clocks, electrical, goals | SIGNOFF FAIL, not signed off: 25 passed; failed slack, clocks, electrical, goals | SIGNOFF FAIL, not signed off: 25 passed; failed antenna, slack, electrical, goals |
+| Cells added (logic, new flops, repair), moved, removed | 3,249 (2,268, 80, 901) and 71 diodes; 0; 1,687 | 328 (146, 20, 162) and 11 diodes; 0; 55 | 3,242 (2,268, 80, 894) and 57 diodes; 0; 1,687 |
+| Equivalence with the patched RTL | passes | passes | passes |
+| Setup, func, slow / typical / fast (WNS, TNS) | -7.884 ns (TNS -2,545 ns, 809 endpoints) / -1.441 ns (-28.14 ns, 50) / +1.687 ns | -7.897 ns (-2,557 ns, 813) / -1.448 ns (-28.79 ns, 50) / +1.687 ns | -7.569 ns (-2,516 ns, 811) / -1.259 ns (-20.52 ns, 47) / +1.688 ns |
+| Setup, shift, slow / typical / fast | +22.46 / +25.50 / +27.17 ns | +21.34 / +24.75 / +26.65 ns | +22.48 / +25.50 / +27.17 ns |
+| Hold, func and shift, slow / typical / fast | -0.006 ns (1 endpoint) / +0.004 ns / -0.002 ns (1), at `replay_queue.data_bank[6].stored_data[61]` SCD | the same | passes: +0.125 / +0.088 / +0.051 ns, at a tag macro's `A_DIN[5]` |
+| Clock slew at the typical corner (limit 150 ps) | 239 ps on 16 pins | 239 ps on 21 pins | passes |
+| Electrical | 4 slews on one net, 2.531 ns against 2.507 ns; every port buffered | 4 slews, 2.535 ns | 4 slews on the same net, 3.028 ns |
+| Antenna, DRC, LVS, IR, frozen | pass (3 rounds, 71 diodes); 0 DRC | pass (1 round, 11 diodes); 0 DRC | antenna fails on 2 nets (3 rounds, 57 diodes); DRC 0, LVS, IR and frozen pass |
+| State loop at the slow corner (`make check-loop-eco1`) | -7.884 ns, reserve 1.0 ns | -7.897 ns | -7.569 ns |
+| Clock insertion and skew, slow / typical / fast | 2.434 / 1.565 / 1.080 ns, skew 0.617 (fails, limit 0.6) / 0.390 / 0.271 ns | 2.434 / 1.568 / 1.081 ns, skew 0.606 (fails) / 0.384 / 0.266 ns | 2.354 / 1.545 / 1.079 ns, skew 0.538 / 0.370 / 0.270 ns: passes |
+| Scan chains and flush | 8 chains of 1,392 to 1,395 on clk (0.2%), 452 on hclk; flush passes | 1,393 to 1,396 (0.2%), 460; passes | 1,392 to 1,395 (0.2%), 452; passes |
+| Four-state reset | passes | passes | passes |
+| Run time | locate 335 s, edits with repair and route 1,164 s, antennas 1,481 s, finish 17 s, views 64 to 72 s a corner; sign-off DRC 3,307 s | locate 167 s, edits 749 s, antennas 646 s, finish 19 s, views 68 to 74 s; DRC 2,778 s | locate 353 s, edits 938 s, antennas 1,298 s, finish 16 s, views 68 to 74 s; DRC 2,492 s |
+
+The gated flops of runs 15 and 16 lie up to 137 um from the clock gate copy that drives their leaf,
+because the legaliser found no room nearer. That gives the 239 ps of clock slew, a skew of 0.617
+ns at the slow corner, and the 6 ps hold miss of the copy's own flop. Run 17 puts each such flop on
+a free place next to its gate, and its clocks, hold and clock skew pass. Two misses of the routed
+change came back in other places, since the change's nets were routed anew: antenna repair left 2
+nets at the state macro's `B_DIN[9]` and `B_DIN[10]` (ratios 433 and 201.5 against 200, as on run
+13), and the net that the base cell `_118447_` (`sg13g2_o21ai_1`) drives over 227 um to a repair
+buffer and a diode reached 3.028 ns of slew at the slow corner (2.531 ns on run 15). Run 17 has no
+second change built on it.
 
 ## Open items
 
-`signoff/pending` is empty, since the base passes. Beyond it:
+The base passes with nothing pending. The misses of both changes after freeze stand in
+`signoff/pending`, a row each with its figure and cause: for the first change as run 17 measured it,
+since its flow is the committed one, and for the second as run 16 measured it. Beyond them:
 
+- Neither change after freeze is signed off. The first change needs a new design of its RTL patch,
+  for the state loop's depth (-7.569 ns against a reserve of 1.0 ns on run 17) and its cell budget
+  (3,242 cells against 300). Its three ways of building it are in
+  `runs/eco_first_change_trials.rst`.
+- The repair of a change's nets works on placement parasitics, before antenna repair. A diode and
+  the routed wire then took one net 0.52 ns over its slew limit on run 17, and a cell of the base
+  that drives a changed net keeps its size. A repair on the routed revision, after its antennas,
+  is not written yet.
+- Antenna repair on the first change's revision can leave nets at the state macros' port B (2 on
+  runs 13 and 17, none on run 15), where three rounds of diodes did not reach the pin.
+- Every leaf of hclk holds 8 flops, so the second change's 4 `registers.snapshot_refused` flops
+  hang on a net inside the hclk tree, 790 to 970 um from its buffer (run 16). Sign-off passes them,
+  but the tree wants a leaf of its own there.
+- Run 17 was built from the working build, and no second change was built on it; the next
+  clean-checkout `make signoff` builds both on the committed flow.
 - The timing repair on the routed database (`make eco`) is out of the chain. On run 11 it fixed
   the three hold misses that the flow's own timing sees, but made setup -0.258 ns and the tag
   macros' input slew 1.16 ns.
-- Neither change after freeze is signed off: see the release table above for each miss. The first
-  change needs a new design of its RTL patch, for the state loop's depth and its cell budget.
-- The repair of a change's nets works on placement parasitics, and left its hold misses at scan
-  data pins as they were; the second change's repair took it over its budget of 300 cells.
 - The hand-off of the revisions (`make handoff-eco1`, `make handoff-eco2`) is not part of `make
-  signoff`; the second revision's was built from the working database of the same commit, whose
-  change summaries equal the release run's.
-- `runs/signoff.csv` has no row for either revision, so sign-off's record check fails on both;
-  `signoff-run-eco1` and `signoff-run-eco2` do not pass `--record`.
+  signoff`, and was last built for release 1.0's second revision, from the working database of
+  that commit.
+- In a working build the patched copies take the checkout's `signoff/` only when their sources
+  change, so a new `signoff/pending` reaches a revision's sign-off there only after that. A clean
+  checkout copies it whole.
 - The state array has no protection of its own, as the specification's known limits say.
