@@ -210,6 +210,13 @@ databases copied from the clean clone above, whose stages the keys kept).
      - 3,249 (2,268, 80, 901)
      - 3,242 (2,268, 80, 894)
 
+The picture of run 17 is drawn by ``make eco1-picture`` (``flow/eco_picture.py``) and kept under
+its own name: the change's logic red, its new flops black and the repair cells green. The gated
+flops now sit among the replay and response queues' own flops, across the core's centre.
+
+.. image:: eco1_gated_flops.png
+   :width: 600
+
 Equivalence, frozen, DRC (0), LVS, IR, bench, coverage, mutants, gate-level simulation, scan
 flush and four-state reset pass on run 17. Two misses came back where the change's nets were
 routed anew. Antenna repair left ``net54724`` on Metal3 at ``state_loop.state_0.u_macro/B_DIN[10]``
