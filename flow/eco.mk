@@ -21,6 +21,24 @@ ECO_COPIES = $(if $(filter $(CURDIR)/%,$(ECO_ROOT)),$(CURDIR).eco,$(ECO_ROOT))
 
 BACK_OPENROAD_PYTHON = taskset -c $(BACK_CPUS) $(OPENROAD_PYTHON)
 
+# Placement of a change's new logic: the global placer spreads it among the
+# held cells of the base before repair, and again, with the repair's cells,
+# before the legaliser. With the places that the mean of each cell's
+# neighbours gives and the legaliser alone, some cells moved over 200 um and
+# the state loop read -5.47 ns at placement; spread at a target density of
+# 0.7 it read -2.83 ns, and at 0.95, which moves the cells less, -1.42 ns
+# (trials on run 12's database).
+ECO_GLOBAL_PLACE = 1
+ECO_GLOBAL_DENSITY = 0.95
+
+# Repair of a routed change after its antennas, in ns. A net with a load over
+# ECO_FIX_SLEW, 5% inside the cells' 2.507 ns limit at the slow corner, gets a
+# buffer on the free place nearest its driver, within ECO_FIX_REACH um; hold
+# and SRAM inputs take the base's FIX_ values.
+ECO_FIX_SLEW = 2.38
+ECO_FIX_NET_BUFFER = sg13g2_buf_4
+ECO_FIX_REACH = 100
+
 # Cores of a change's OpenROAD runs, apart from the base's, since make
 # signoff builds and signs off the changes while the base signs off.
 # Stage keys include the command, so the base's stages keep BACK_CPUS.
@@ -62,18 +80,32 @@ eco1 eco2: %: %-source
 	    --edits $(ECO_BUILD)/$@/edits.json'
 	@BUILD=$(ECO_BUILD)/$@ $(STAGE) apply --after locate --inputs $(BACK_COMMON) flow/eco/apply.py \
 	  --outputs $(ECO_BUILD)/$@/10_detail.odb -- env BACK=$(ECO_BUILD)/$@ ECO_START_ODB=$(ECO_START_$@) \
-	  ECO_EDITS=$(ECO_BUILD)/$@/edits.json ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) $(ECO_OPENROAD_PYTHON) flow/eco/apply.py
-	@BUILD=$(ECO_BUILD)/$@ $(STAGE) antenna --after apply --inputs $(BACK_COMMON) flow/eco/antenna.tcl \
+	  ECO_EDITS=$(ECO_BUILD)/$@/edits.json ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_GLOBAL_PLACE=$(ECO_GLOBAL_PLACE) \
+	  ECO_GLOBAL_DENSITY=$(ECO_GLOBAL_DENSITY) $(ECO_OPENROAD_PYTHON) flow/eco/apply.py
+	@BUILD=$(ECO_BUILD)/$@ $(STAGE) antenna --after apply --inputs $(BACK_COMMON) flow/eco/antenna.tcl flow/eco/diodes.tcl \
 	  --outputs $(ECO_BUILD)/$@/10_route.odb -- sh -c '\
 	  BACK=$(ECO_BUILD)/$@ $(ECO_OPENROAD) flow/eco/antenna.tcl || \
 	  BACK=$(ECO_BUILD)/$@ ANTENNA_BY_HAND=1 $(ECO_OPENROAD) flow/eco/antenna.tcl'
-	@BUILD=$(ECO_BUILD)/$@ $(STAGE) finish --after antenna --inputs $(BACK_COMMON) flow/finish.tcl \
+	@BUILD=$(ECO_BUILD)/$@ $(STAGE) fix --after antenna --inputs $(BACK_COMMON) $(SHIFT_SDC) flow/eco.mk \
+	  flow/extract.tcl flow/route_fix_select.tcl flow/eco/fix_select.tcl flow/eco/fix.tcl flow/eco/diodes.tcl \
+	  --outputs $(ECO_BUILD)/$@/10_fix.odb -- sh -c '\
+	  rm -f $(ECO_BUILD)/$@/reports/fix_*_*.txt && \
+	  EXTRACT_ODB=$(ECO_BUILD)/$@/10_route.odb EXTRACT_PREFIX=$(ECO_BUILD)/$@/fix_before $(ECO_OPENROAD) flow/extract.tcl && \
+	  for mode in func shift; do \
+	    BACK=$(ECO_BUILD)/$@ FIX_CORNER=fast FIX_MODE=$$mode FIX_ODB=$(ECO_BUILD)/$@/10_route.odb \
+	      FIX_SPEF_PREFIX=$(ECO_BUILD)/$@/fix_before $(ECO_OPENROAD) flow/eco/fix_select.tcl || exit 1; \
+	  done && \
+	  BACK=$(ECO_BUILD)/$@ FIX_CORNER=slow FIX_MODE=func FIX_ODB=$(ECO_BUILD)/$@/10_route.odb \
+	    FIX_SPEF_PREFIX=$(ECO_BUILD)/$@/fix_before $(ECO_OPENROAD) flow/eco/fix_select.tcl && \
+	  { BACK=$(ECO_BUILD)/$@ ECO_LEVEL=$@ $(ECO_OPENROAD) flow/eco/fix.tcl || \
+	    BACK=$(ECO_BUILD)/$@ ECO_LEVEL=$@ ANTENNA_BY_HAND=1 $(ECO_OPENROAD) flow/eco/fix.tcl; }'
+	@BUILD=$(ECO_BUILD)/$@ $(STAGE) finish --after fix --inputs $(BACK_COMMON) flow/finish.tcl \
 	  --outputs $(ECO_BUILD)/$@/11_final.odb $(ECO_BUILD)/$@/$(DESIGN).gds -- env BACK=$(ECO_BUILD)/$@ \
-	  FINISH_ODB=$(ECO_BUILD)/$@/10_route.odb $(ECO_OPENROAD) flow/finish.tcl
+	  FINISH_ODB=$(ECO_BUILD)/$@/10_fix.odb $(ECO_OPENROAD) flow/finish.tcl
 	@python3 -c 'import json; summary = json.load(open("$(ECO_BUILD)/$@/reports/eco_summary.json")); \
 	  print("$@:", ", ".join(f"{key} {summary[key]}" for key in ("cells_added", "cells_moved", "cells_removed", \
 	  "nets_rerouted", "router_violations")))'
-	@cat $(ECO_BUILD)/$@/reports/eco_antenna.txt
+	@cat $(ECO_BUILD)/$@/reports/eco_antenna.txt $(ECO_BUILD)/$@/reports/eco_fix.txt
 
 # A trial of another way of building a change: the edit list again with
 # ECO_LOCATE_OPTIONS, and the edits placed and repaired with ECO_REPAIR_ROUNDS,

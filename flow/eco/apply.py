@@ -30,6 +30,14 @@ design.readDb(os.environ["ECO_START_ODB"])
 block = design.getBlock()
 db = design.getDb()
 tcl = design.evalTclString
+
+
+def check_placement():
+    """check_placement, whose error stops the stage: the wrapper above only prints it"""
+    if tcl("catch {check_placement -verbose} ::placement_message") != "0":
+        raise SystemExit(f"check_placement failed: {tcl('set ::placement_message')}")
+
+
 tcl("source flow/common.tcl")
 # Slow and fast corners, for the repair of the change's own nets below
 tcl("define_corners slow fast")
@@ -326,6 +334,10 @@ for inst in created:
 # typical corner, and the copy's own flop a hold miss at its scan data pin.
 LEAF_REACH = 100
 GATE_REACH = 20
+# A flop on a net inside the tree looks further for a free place by its
+# buffer: within 20 um of hclk's tree buffers, 5 of 8 such flops found none
+# and the legaliser then put them up to 584 um away (trial on run 15)
+TREE_REACH = 100
 
 # Free sites of each row, for flops that go next to a clock gate. The legaliser
 # put such a flop where the rows had room, up to 137 um from its gate on run
@@ -415,12 +427,13 @@ for flop in edits["new_flops"]:
         if len(loads) >= 8:
             continue
         leaf_driver = driver(net).getInst()
-        rank = (not pure, distance(here, center(leaf_driver)))
-        if leaf_driver.findITerm("GCLK") is not None:
+        rank = (not pure, False, distance(here, center(leaf_driver)))
+        if leaf_driver.findITerm("GCLK") is not None or not pure:
+            reach = GATE_REACH if pure else TREE_REACH
             place = free_place(center(leaf_driver), inst.getMaster().getWidth(),
-                               2 * GATE_REACH * block.getDbUnitsPerMicron())
-            room = place is not None and place[0] <= GATE_REACH * block.getDbUnitsPerMicron()
-            rank = (not pure, not room, rank[1])
+                               2 * reach * block.getDbUnitsPerMicron())
+            room = place is not None and place[0] <= reach * block.getDbUnitsPerMicron()
+            rank = (not pure, not room, rank[2])
         if best is None or rank < best[0]:
             best = (rank, net)
     if best is None:
@@ -429,9 +442,13 @@ for flop in edits["new_flops"]:
     flop_leaf[flop["name"]] = best[1]
     leaf_driver = driver(best[1]).getInst()
     place = None
-    if leaf_driver.findITerm("GCLK") is not None:
+    # A flop on a net inside the tree, where every leaf of its clock is full,
+    # goes next to that net's buffer as a gated flop goes next to its gate. On
+    # run 16 four such flops hung on a tree net 790 to 970 um from its buffer.
+    if leaf_driver.findITerm("GCLK") is not None or best[0][0]:
+        reach = TREE_REACH if best[0][0] else GATE_REACH
         place = free_place(center(leaf_driver), inst.getMaster().getWidth(),
-                           2 * GATE_REACH * block.getDbUnitsPerMicron())
+                           2 * reach * block.getDbUnitsPerMicron())
     if place is not None:
         cost, x, y, orient = place
         inst.setPlacementStatus("PLACED")
@@ -441,10 +458,12 @@ for flop in edits["new_flops"]:
         placed_at_gate.append(inst)
         continue
     # A flop far from its leaf's driver moves to the centre of its leaf's flops
-    if best[0][1] > LEAF_REACH * block.getDbUnitsPerMicron():
+    if best[0][2] > LEAF_REACH * block.getDbUnitsPerMicron():
         sinks = [center(iterm.getInst()) for iterm in best[1].getITerms()
                  if iterm.isInputSignal() and iterm.getInst().getName() != flop["name"]
                  and iterm.getInst().getMaster().getName() in scan_masters]
+        if not sinks:
+            sinks = [center(leaf_driver)]
         x = sum(point[0] for point in sinks) / len(sinks)
         y = sum(point[1] for point in sinks) / len(sinks)
         inst.setPlacementStatus("PLACED")
@@ -465,11 +484,13 @@ if moved_to_leaf:
     for inst in moved_to_leaf:
         inst.setPlacementStatus("LOCKED")
 far = {True: 0, False: 0}
-for name in flop_names:
+for name in sorted(flop_names):
     leaf_driver = driver(flop_leaf[name]).getInst()
     gated = leaf_driver.findITerm("GCLK") is not None
-    far[gated] = max(far[gated], distance(center(inst_named(name)), center(leaf_driver)))
-step(f"placed the new flops, {len(placed_at_gate)} next to their clock gate and "
+    gap = distance(center(inst_named(name)), center(leaf_driver))
+    far[gated] = max(far[gated], gap)
+    print(f"{name}: {gap / block.getDbUnitsPerMicron():.1f} um from {leaf_driver.getName()}")
+step(f"placed the new flops, {len(placed_at_gate)} next to their clock gate or tree buffer and "
      f"{len(moved_to_leaf) - len(placed_at_gate)} "
      f"more at their leaf, at most "
      f"{far[False] / block.getDbUnitsPerMicron():.1f} um from a clock buffer and "
@@ -550,12 +571,17 @@ for inst in block.getInsts():
     if status == "PLACED":
         inst.setPlacementStatus("LOCKED")
         held.append(inst)
+# Where asked for, the global placer spreads the new logic among the held
+# cells first, from the places above
+if os.environ.get("ECO_GLOBAL_PLACE") == "1":
+    tcl(f"global_placement -skip_initial_place -skip_io -density {os.environ.get('ECO_GLOBAL_DENSITY', '0.7')}")
+    step("global placement of the new logic with every other cell held")
 tcl("detailed_placement")
 for inst in held:
     inst.setPlacementStatus("PLACED")
 for inst in created:
     inst.setPlacementStatus("PLACED")
-tcl("check_placement -verbose")
+check_placement()
 tcl("global_connect")
 step("placed the new cells with every other cell and the new flops locked")
 
@@ -656,10 +682,24 @@ for inst in block.getInsts():
     if inst.getPlacementStatus() == "PLACED":
         inst.setPlacementStatus("LOCKED")
         held.append(inst)
+# Where asked for, the global placer spreads the repaired logic again, with
+# the new flops held by their clock, before the legaliser sees it
+# Repair may have resized a flop, so the legaliser then moves flops too.
+if os.environ.get("ECO_GLOBAL_PLACE") == "1":
+    flops_held = [inst for inst in created
+                  if inst.getName() in flop_names and inst.getPlacementStatus() == "PLACED"]
+    for inst in flops_held:
+        inst.setPlacementStatus("LOCKED")
+    tcl(f"global_placement -skip_initial_place -skip_io -density {os.environ.get('ECO_GLOBAL_DENSITY', '0.7')}")
+    for inst in flops_held:
+        inst.setPlacementStatus("PLACED")
+    step("global placement of the repaired logic with every other cell held")
+    tcl("estimate_parasitics -placement")
+    repair_slack["spread"] = worst("estimated slack of the spread placement")
 tcl("detailed_placement")
 for inst in held:
     inst.setPlacementStatus("PLACED")
-tcl("check_placement -verbose")
+check_placement()
 tcl("global_connect")
 step(f"repair added {len(repaired)} cells; placed them with every other cell locked")
 
@@ -708,10 +748,18 @@ for round_number in range(2, rounds + 1):
         if inst.getName() in before and inst.getPlacementStatus() == "PLACED":
             inst.setPlacementStatus("LOCKED")
             held.append(inst)
-    tcl("detailed_placement")
+    if os.environ.get("ECO_GLOBAL_PLACE") == "1":
+        flops_held = [inst for inst in block.getInsts()
+                      if inst.getName() in flop_names and inst.getPlacementStatus() == "PLACED"]
+        for inst in flops_held:
+            inst.setPlacementStatus("LOCKED")
+        tcl(f"global_placement -skip_initial_place -skip_io -density {os.environ.get('ECO_GLOBAL_DENSITY', '0.7')}")
+        for inst in flops_held:
+            inst.setPlacementStatus("PLACED")
+        step(f"round {round_number}: global placement of the repaired logic with every other cell held")
     for inst in held:
         inst.setPlacementStatus("PLACED")
-    tcl("check_placement -verbose")
+    check_placement()
     tcl("global_connect")
     step(f"round {round_number} of repair; new cells legalised with every other cell locked")
     repaired = [inst for inst in block.getInsts() if inst.getName() not in before and inst.getName() not in new_names]

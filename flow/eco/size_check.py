@@ -20,8 +20,19 @@ if os.path.exists(antenna):
         sys.exit(f"FAIL: no diode count in {antenna}")
     diodes = int(counts["diodes_added"])
 
-changed = added + diodes + moved
+# The repair of the routed change counts its cells and diodes apart too
+fixed = 0
+fix = os.path.join(os.path.dirname(path), "eco_fix.txt")
+if os.path.exists(fix):
+    counts = dict(line.split() for line in open(fix) if line.strip())
+    if not {"cells_added", "cells_moved", "diodes_added"} <= counts.keys():
+        sys.exit(f"FAIL: no cell, move or diode count in {fix}")
+    fixed = int(counts["cells_added"])
+    diodes += int(counts["diodes_added"])
+    moved += int(counts["cells_moved"])
+
+changed = added + fixed + diodes + moved
 verdict = "PASS" if changed <= limit else "FAIL"
-print(f"{verdict}: {added} cells and {diodes} diodes added, {moved} moved, "
-      f"{changed} against the limit of {limit} ({path})")
+print(f"{verdict}: {added + fixed} cells ({fixed} of them by the routed repair) and {diodes} diodes added, "
+      f"{moved} moved, {changed} against the limit of {limit} ({path})")
 sys.exit(0 if verdict == "PASS" else 1)
