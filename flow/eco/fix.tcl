@@ -2,9 +2,10 @@
 # The change's own repair works on placement parasitics, before routing and
 # diodes. Here the lists of flow/eco/fix_select.tcl are edited much as the
 # base's fix edits them: a delay cell at each hold miss, and at each endpoint
-# under the hold margin that has the setup slack for it; a buffer at each SRAM
-# input near its slew limit; and in front of each listed net a buffer beside
-# its driver that takes every load, since a cell of the base keeps its size.
+# under the hold margin that has the setup slack for it or already misses
+# setup; a buffer at each SRAM input near its slew limit; and in front of each
+# listed net a buffer beside its driver that takes every load, since a cell of
+# the base keeps its size.
 # Only the new cells are placed, every other cell is held, and the nets at new
 # cells are routed again, with diodes and fill.
 source flow/common.tcl
@@ -75,11 +76,12 @@ dict for {name slack} $hold {
   }
   set margin [dict get $setup $name]
   # A miss takes its delay cell whatever the setup slack at the pin, since a
-  # slower clock meets setup and nothing meets hold; an endpoint that only
-  # lies under the margin takes one where the setup slack allows it. On run
-  # 18 a state macro's B_DIN[18] missed hold by 39 ps at the fast corner with
-  # -0.89 ns of setup slack at the slow.
-  if {$slack >= 0 && $margin < $::env(FIX_HOLD_SETUP_MARGIN)} {
+  # slower clock meets setup and nothing meets hold, and so does an endpoint
+  # under the margin whose setup the revision already misses; one that meets
+  # setup takes a cell where the setup slack allows it. On run 18 a state
+  # macro's B_DIN[18] missed hold by 39 ps at the fast corner with -0.89 ns of
+  # setup slack at the slow, and five more port B pins had 1 to 35 ps.
+  if {$slack >= 0 && $margin >= 0 && $margin < $::env(FIX_HOLD_SETUP_MARGIN)} {
     puts [format "hold: %s keeps %.3f ns, setup slack %.3f ns" $name $slack $margin]
     incr left
     continue
