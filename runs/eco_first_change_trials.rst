@@ -82,11 +82,57 @@ some of them far, and the slack of the legalised placement went from -5.675 ns a
 round to -6.901 ns after the second and -7.315 ns after the third, with 326 more cells. Its worst
 loop path then passes 28 repair buffers, four of them in a row behind one new cell.
 
+A fourth way: the global placer
+-------------------------------
+
+The legaliser put each new cell on the free site nearest the mean of its neighbours, and with
+every cell of the base held, the nearest free site near the state macros lay up to 224 um away.
+Commit b7a6f03 lets ``global_placement -skip_initial_place`` spread the new logic among the held
+cells first, and again, with the cells that repair added, before the legaliser sees it
+(``ECO_GLOBAL_PLACE``, ``ECO_GLOBAL_DENSITY``). The trials below are ``make eco1-trial`` on run
+12's database, as above, at 4 threads; the state loop is again the worst path into port B at
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Cells that repair added
+     - Slow setup after repair, before legalising (ns)
+     - Slow setup of the legalised placement (ns)
+     - State loop (ns)
+   * - ``gpl``: spread before repair only, density 0.7
+     - 693
+     - -1.973
+     - -6.029
+     - -5.25
+   * - ``gpl4``: spread before repair and before the legaliser, density 0.7
+     - 693
+     - -1.973
+     - -3.621
+     - -2.83
+   * - ``gpl5``: the same at density 0.95, as ``make eco1`` now builds it
+     - 698
+     - -2.215
+     - -2.355
+     - -1.42
+   * - ``gpl7``: the same at density 1.0
+     - 811
+     - -2.442
+     - -2.756
+     - -2.35
+
+A second round of repair after the spread (``ECO_REPAIR_ROUNDS=2``, trials ``gpl3`` and ``gpl6``)
+left cells off their sites and overlapping after the legaliser, which now stops the stage with
+DPL-0033; it is not used. The spread shortens the wires of the loop's new cells but not its
+depth. Routed, run 18 read -1.966 ns at the state macros' port B and -2.851 ns at the worst
+register of the loop (:doc:`eco_global_place`).
+
 What is left
 ------------
 
-None of the three ways reaches the loop's reserve. A build that meets it has to keep the database's own
-logic behind the victim choice, which means a patch whose changed signals all have a net of their
+None of the three ways reaches the loop's reserve, nor does the fourth. A build that meets it has
+to keep the database's own logic behind the victim choice, which means a patch whose changed signals all have a net of their
 old function in the database, or a search for such patch points that the locator does not make.
 The cell count has the same root, and another: the fill buffer's shared write input, which takes
 the merged beat of an uncached WRITE, is 129 bits wide and needs a multiplexer on each. Both stay

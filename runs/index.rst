@@ -190,3 +190,13 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (router and DRC deck)
      - 3,334,134 (cells and macros, final)
      - :doc:`eco_new_flops`
+   * - 18
+     - sign-off (first change after freeze, on run 12, commit 9547f59, working build)
+     - -2.851 (slow, extracted)
+     - -1,042 (slow, extracted)
+     - 22.63 (slow, extracted)
+     - +0.039 (fast, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,328,967 (cells and macros, final)
+     - :doc:`eco_global_place`
