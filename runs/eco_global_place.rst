@@ -56,10 +56,25 @@ far along the macro's edge, and two nets kept ratios of 433 and 201.5 after thre
 17. They now go beside the pin, past the nearest edge of its cell. On run 17's routed change that
 cleared the port B nets in the first round, and runs 18 and 19 pass sign-off's antenna check.
 
-Picture
--------
+The second change, run 19
+-------------------------
 
-``runs/eco1_global_place.png`` is run 18's first change, drawn by ``make eco1-picture``: the
-change's logic in red, its new flops in black and its repair cells in green, over the macros.
+Built on run 18, the second change adds 146 logic cells, 20 flops, 67 repair cells and one
+buffer of the routed fix: 234 cells against the goal of 300, where run 16 added 328. Its sign-off
+misses setup only through the first change's state loop (-2.896 ns at the slow corner), and one
+clock pin: ``ahb_hrdata[17]`` CLK reads 191.85 ps of slew at the typical corner against 150 ps.
+Every leaf of hclk holds 8 flops, so the four ``registers.snapshot_refused`` flops join the tree
+net of ``clkbuf_4_1__f_hclk``, which also clocks ``ahb_hrdata[17]``; they now lie 21 to 96 um
+from that buffer (790 to 970 um on run 16), and their pins and wire load its net. Clock skew
+passes (0.539 ns at the slow corner).
+
+Pictures
+--------
+
+``runs/eco1_global_place.png`` is run 18's first change and ``runs/eco2_global_place.png`` run
+19's second, drawn by ``make eco1-picture`` and ``make eco2-picture``: the change's logic in red,
+its new flops in black and its repair cells in green, over the macros.
 
 .. image:: eco1_global_place.png
+
+.. image:: eco2_global_place.png

@@ -200,3 +200,13 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (router and DRC deck)
      - 3,328,967 (cells and macros, final)
      - :doc:`eco_global_place`
+   * - 19
+     - sign-off (second change after freeze, on run 18, commit 9547f59, working build)
+     - -2.896 (slow, extracted)
+     - -1,060 (slow, extracted)
+     - 22.50 (slow, extracted)
+     - +0.041 (fast, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,333,020 (cells and macros, final)
+     - :doc:`eco_global_place`

@@ -187,33 +187,72 @@ nets at the state macro's `B_DIN[9]` and `B_DIN[10]` (ratios 433 and 201.5 again
 buffer and a diode reached 3.028 ns of slew at the slow corner (2.531 ns on run 15). Run 17 has no
 second change built on it.
 
+### Runs 18 and 19
+
+Run 18 is the first change on run 12's routed database and run 19 the second on run 18, both from
+the working build with commit 9547f59. The global placer now spreads a change's new logic among
+the held cells of the base before repair and again before the legaliser; diodes go beside the
+violating pin; a fix stage repairs the routed change on its extracted parasitics after its
+antennas; and a new flop on a net inside the clock tree goes next to that net's buffer.
+`runs/eco_global_place.rst` has the worst path, the fix and the picture, and
+`runs/eco_first_change_trials.rst` the placement trials that chose the spread.
+
+| Item | First change, run 18 | Second change on the first, run 19 |
+|---|---|---|
+| Commit and build | 9547f59, working build | 9547f59, working build |
+| Verdict | SIGNOFF FAIL, not signed off: 27 passed; failed slack, goals | SIGNOFF FAIL, not signed off: 25 passed; failed slack, electrical, goals; open clocks. Electrical and goals failed only on rows of the patched copy's `signoff/pending` (run 16's) under which nothing fails now; those rows are gone from `signoff/pending` |
+| Cells added (logic, new flops, repair, routed fix), moved, removed | 3,052 (2,268, 80, 698, 6) and 37 diodes; 0; 1,687 | 234 (146, 20, 67, 1) and 11 diodes; 0; 55. Within the goal of 300: 234 in sign-off's goal, 245 with diodes in `make check-eco-size-eco2` |
+| Equivalence with the patched RTL | passes | passes |
+| Setup, func, slow / typical / fast (WNS, TNS) | -2.851 ns (TNS -1,042 ns, 787 endpoints) / +0.938 ns / +2.067 ns | -2.896 ns (TNS -1,060 ns, 796 endpoints) / +0.932 ns / +2.064 ns |
+| Setup, shift, slow / typical / fast | +22.63 / +25.59 / +27.22 ns | +22.50 / +25.51 / +27.16 ns |
+| Hold, func and shift, slow / typical / fast | +0.128 / +0.090 / +0.039 ns, the fast corner at a state macro's `B_DIN[21]` | +0.133 / +0.093 / +0.041 ns, the fast corner at the same pin |
+| Clocks, electrical, antenna | pass; antenna 0 nets after 2 rounds (34 diodes) | clock slew 191.85 ps at the typical corner on 1 pin, `ahb_hrdata[17]` CLK (limit 150 ps); electrical passes; antenna 0 nets after 1 round (11 diodes) |
+| DRC, LVS, IR, frozen | 0 DRC; LVS, IR and frozen pass | 0 DRC; LVS, IR and frozen pass |
+| State loop at the slow corner (`make check-loop-eco1`, `make check-loop-eco2`), reserve 1.0 ns | -1.966 ns at port B | -2.025 ns at port B |
+| Clock insertion and skew, slow / typical / fast | 2.375 / 1.558 / 1.088 ns, skew 0.540 / 0.372 / 0.273 ns: passes | 2.375 / 1.559 / 1.088 ns, skew 0.539 / 0.371 / 0.272 ns: passes |
+| Scan chains and flush | 8 chains of 1,392 to 1,394 on clk (0.1%), 452 on hclk; flush passes | 8 chains of 1,392 to 1,395 on clk (0.2%), 460 on hclk; flush passes |
+| Four-state reset | passes | passes |
+| Run time | locate 353 s (from run 17's build), edits with spread, repair and route 1,145 s, antennas 1,073 s, routed fix 2,320 s (its diode repair crashed once and ran again by hand), finish 21 s, views 80 to 93 s a corner; sign-off DRC 3,485 s | locate 175 s, edits 872 s, antennas 672 s (by hand after a crash), routed fix 688 s, finish 19 s, views 76 to 90 s; sign-off DRC 3,056 s |
+
+Against run 17, the first change's worst slack at the slow corner went from -7.569 to -2.851 ns,
+and at the typical corner from -1.259 ns to a pass; its antenna and slew misses are gone. The
+second change now meets its goal of 300 cells (234, against 328 on run 16), and its hold, skew
+and slew misses of run 16 are gone. What is left of the state loop is depth, not wire: the worst
+path has no stage over 0.81 ns, but it passes 44 cells of the change and its repair, where run
+12's worst loop path had 22 cells in all. The second change's one new miss is a clock slew of
+191.85 ps on one pin of an hclk tree net, to which its four `registers.snapshot_refused` flops
+are joined, since every leaf of hclk is full.
+
+The hand-off views of both revisions (`make handoff-eco1`, `make handoff-eco2`) were built from
+runs 18 and 19 in the working build: GDS, netlist, LEF, SPEF and Liberty for each corner, the
+standalone SDC of each mode and the pin table, in 435 s and 390 s of stages.
+
 ## Open items
 
 The base passes with nothing pending. The misses of both changes after freeze stand in
-`signoff/pending`, a row each with its figure and cause: for the first change as run 17 measured it,
-since its flow is the committed one, and for the second as run 16 measured it. Beyond them:
+`signoff/pending`, a row each with its figure and cause, as runs 18 and 19 measured them, since
+their flow is the committed one. Beyond them:
 
-- Neither change after freeze is signed off. The first change needs a new design of its RTL patch,
-  for the state loop's depth (-7.569 ns against a reserve of 1.0 ns on run 17) and its cell budget
-  (3,242 cells against 300). Its three ways of building it are in
-  `runs/eco_first_change_trials.rst`.
-- The repair of a change's nets works on placement parasitics, before antenna repair. A diode and
-  the routed wire then took one net 0.52 ns over its slew limit on run 17, and a cell of the base
-  that drives a changed net keeps its size. A repair on the routed revision, after its antennas,
-  is not written yet.
-- Antenna repair on the first change's revision can leave nets at the state macros' port B (2 on
-  runs 13 and 17, none on run 15), where three rounds of diodes did not reach the pin.
+- Neither change after freeze is signed off. The first change needs a shallower design of its RTL
+  patch: spread by the global placer, its worst path has no slow stage left, but the state loop
+  still misses by 2.851 ns at the slow corner (-1.966 ns at the state macros' port B against a
+  reserve of 1.0 ns) because 44 of the path's 52 cells are the change's own or its repair's
+  (run 18). Its cell budget is open too (3,052 cells against 300). The four ways of building it
+  are in `runs/eco_first_change_trials.rst`.
+- The routed fix of a change buffers a net over its slew limit on the free place nearest its
+  driver. A driver in a full channel between macros has none within 100 um, as run 17's
+  `_118447_` had none; the stage then lists the net as left. Runs 18 and 19 had no such net.
 - Every leaf of hclk holds 8 flops, so the second change's 4 `registers.snapshot_refused` flops
-  hang on a net inside the hclk tree, 790 to 970 um from its buffer (run 16). Sign-off passes them,
-  but the tree wants a leaf of its own there.
-- Run 17 was built from the working build, and no second change was built on it; the next
-  clean-checkout `make signoff` builds both on the committed flow.
+  hang on a net inside the hclk tree, now 21 to 96 um from its buffer (run 19; 790 to 970 um on
+  run 16). Sign-off and the clock check pass them, but the specification's rule of new flops on
+  existing leaf nets is not met for these four, and the tree wants a leaf of its own there.
+- Runs 18 and 19 were built from the working build. The next clean-checkout `make signoff`
+  builds both on the committed flow; it was last run on commit 778ac2f.
 - The timing repair on the routed database (`make eco`) is out of the chain. On run 11 it fixed
   the three hold misses that the flow's own timing sees, but made setup -0.258 ns and the tag
   macros' input slew 1.16 ns.
 - The hand-off of the revisions (`make handoff-eco1`, `make handoff-eco2`) is not part of `make
-  signoff`, and was last built for release 1.0's second revision, from the working database of
-  that commit.
+  signoff`. It was last built for runs 18 and 19, from the working build.
 - In a working build the patched copies take the checkout's `signoff/` only when their sources
   change, so a new `signoff/pending` reaches a revision's sign-off there only after that. A clean
   checkout copies it whole.
