@@ -79,7 +79,7 @@ tag. Run 11 is the first run with it. The two functional changes after freeze ar
 | `make signoff` | The hand-off views of each corner, the whole `signoff run`, and the project's own checks: clock insertion and skew, the state loop's reserve, scan flush, four-state reset and size; then the same for each change after freeze (`make signoff-eco1`, `make signoff-eco2`), with the cell count of each change (`make check-eco-size-eco1`). Once the base is routed, the base signs off while the first change is built, and the first change signs off while the second is built; the base's output goes to `build/signoff/base.log` and is shown at the end |
 | `make handoff` | The views of a revision in `build/handoff/NAME`: GDS, netlist, LEF abstract, SPEF and Liberty of each corner, standalone SDC of each mode, and the pin table; `make handoff-eco1` and `make handoff-eco2` write those of the two revisions |
 | `make eco` | The timing repair on the routed database, with extraction before and after (outside the chain) |
-| `make eco1`, `make eco2` | The changes after freeze on the routed database: a patched copy by `eco/apply.sh`, its synthesis, the changed cones, the edits and an incremental route in `build/eco1/` and `build/eco2/` |
+| `make eco1`, `make eco2` | The changes after freeze on the routed database: a patched copy by `eco/apply.sh`, its synthesis, the changed cones, the edits spread by the global placer and repaired, an incremental route, antenna rounds and a fix on the extracted revision, in `build/eco1/` and `build/eco2/` |
 | `make model` | The two Murphi protocol models (outside CI; needs the Debian package rumur) |
 
 Each flow stage is keyed on a hash of its inputs, so a rebuild restarts from the stage whose
