@@ -287,6 +287,15 @@ def clock_source(net):
     return None
 
 
+# The tree builder balances some leaves with a load cell whose output is left
+# open. Such a leaf still ends the tree: on run 18, three hclk leaves of 3 or 4
+# flops and one load cell had room for the second change's flops, which went
+# onto a net inside the tree instead.
+def dummy_load(inst):
+    outputs = [iterm for iterm in inst.getITerms() if iterm.getMTerm().getIoType() == "OUTPUT"]
+    return bool(outputs) and all(iterm.getNet() is None for iterm in outputs)
+
+
 leaf_nets = {}
 for net in block.getNets():
     source = driver(net)
@@ -299,8 +308,9 @@ for net in block.getNets():
     loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
     flops_here = [iterm for iterm in loads
                   if iterm.getInst().getMaster().getName() in scan_masters and iterm.getMTerm().getName() == "CLK"]
+    ends_tree = len(flops_here) + sum(dummy_load(iterm.getInst()) for iterm in loads) == len(loads)
     if flops_here:
-        leaf_nets[net.getName()] = (net, len(flops_here) == len(loads), clock_source(net))
+        leaf_nets[net.getName()] = (net, ends_tree, clock_source(net))
 
 
 def distance(first, second):
