@@ -502,23 +502,37 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
    logic [3:0] candidates;
    logic [3:0] free_candidates;
    logic no_victim;
-@@ -112,6 +118,7 @@
-   logic victim_tag_error;
-   logic [30:0] victim_line;
-   logic [30:0] own_line;
-+  logic victim_valid;
-   logic victim_dirty;
+@@ -116,6 +122,7 @@
    logic victim_holders;
    logic victim_unique;
-@@ -138,6 +145,7 @@
+ 
++  logic fill_any;
+   logic is_request;
+   logic is_writeback;
+   logic is_fill;
+@@ -126,6 +133,7 @@
+   logic line_busy_recall;
+   logic line_busy_writeback;
+   logic line_busy_snoop;
++  logic line_blocked;
+   logic blocked;
+   logic hit_unique;
+   logic own_unique;
+@@ -135,11 +143,13 @@
+   logic [3:0] hit_snoop_mask;
+   logic hit_snoop;
+   logic hit_serve;
++  logic miss_any;
    logic miss;
    logic miss_quota_refused;
    logic writeback_quota_refused;
-+  logic writeback_needed;
    logic miss_resources;
    logic miss_start;
++  logic uncached_start;
    logic writeback_hit;
-@@ -331,10 +339,21 @@
+   logic writeback_to_memory;
+   logic [EVENT_COUNT-1:0] wait_events;
+@@ -331,8 +341,19 @@
  
    assign hit_merging = |(hit & merging);
  
@@ -537,71 +551,68 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
 -  assign candidates = mask_p3 & ~pending_way & ~merging;
 +  assign candidates = mask_p3 & (over ? own_way : 4'hF) & ~pending_way & ~merging;
    assign free_candidates = candidates & ~valid_way;
--  assign no_victim = ~|candidates;
-+  assign no_victim = ~|candidates & ~uncached;
+   assign no_victim = ~|candidates;
    assign go_right = (|candidates[3:2]) & (current.plru[0] | ~|candidates[1:0]);
-   assign pick_left = candidates[1] & (current.plru[1] | ~candidates[0]);
-   assign pick_right = candidates[3] & (current.plru[2] | ~candidates[2]);
-@@ -360,9 +379,10 @@
-   assign own_line = line_of(op_p3.address);
-   // A victim whose tag is uncorrectable has no trustworthy address, so it is dropped without a
-   // writeback or a snoop and only the error log reports it.
--  assign victim_dirty = victim_state.valid & victim_state.dirty & ~victim_tag_error;
--  assign victim_holders = victim_state.valid & (|victim_state.presence) & ~victim_tag_error;
--  assign victim_unique = victim_state.valid & (victim_state.coherence == COH_U) & ~victim_tag_error;
-+  assign victim_valid = victim_state.valid & ~uncached;
-+  assign victim_dirty = victim_valid & victim_state.dirty & ~victim_tag_error;
-+  assign victim_holders = victim_valid & (|victim_state.presence) & ~victim_tag_error;
-+  assign victim_unique = victim_valid & (victim_state.coherence == COH_U) & ~victim_tag_error;
+@@ -365,9 +386,11 @@
+   assign victim_unique = victim_state.valid & (victim_state.coherence == COH_U) & ~victim_tag_error;
  
    // operation decode
++  // An uncached fill changes no state, so only the outcome reads fill_any.
    assign is_request = op_p3.valid & (op_p3.kind == KIND_REQUEST);
-@@ -394,8 +414,10 @@
++  assign fill_any = op_p3.valid & (op_p3.kind == KIND_FILL);
+   assign is_writeback = op_p3.valid & (op_p3.kind == KIND_WRITEBACK);
+-  assign is_fill = op_p3.valid & (op_p3.kind == KIND_FILL);
++  assign is_fill = fill_any & ~op_p3.nocache;
+   assign is_reserved = op_p3.opcode == OP_RESERVED;
+   assign is_write = op_p3.opcode == OP_WRITE;
+   assign is_unique = op_p3.opcode == OP_RD_UNIQUE;
+@@ -379,7 +402,9 @@
+   assign line_busy_writeback = line_in_writeback | (same_line_1 & writeback_own_p4) | (same_line_2 & writeback_own_p5);
+   // A response must not overtake a snoop of its line that has not left yet.
+   assign line_busy_snoop = line_in_snoop | (same_line_1 & snoop_own_p4) | (same_line_2 & snoop_own_p5);
+-  assign blocked = line_busy_mshr | line_busy_recall | line_busy_writeback | line_busy_snoop | hit_pending | (hit_any & hit_merging);
++  assign line_blocked = line_busy_mshr | line_busy_recall | line_busy_writeback | line_busy_snoop | hit_pending | (hit_any & hit_merging);
++  // A replayed uncached write changes no state.
++  assign blocked = line_blocked | op_p3.nocache;
+ 
+   // hit outcomes
+   assign hit_unique = hit_any & (hit_state.coherence == COH_U);
+@@ -392,11 +417,15 @@
+   assign hit_serve = hit_any & ~hit_unique & (~hit_snoop | snoop_available);
+ 
    // miss outcomes
-   assign miss = ~hit_any & ~hit_pending;
+-  assign miss = ~hit_any & ~hit_pending;
++  // An uncached miss takes the hit branch of the next state, where it writes nothing.
++  assign miss_any = ~hit_any & ~hit_pending;
++  assign miss = miss_any & ~uncached;
    assign miss_quota_refused = miss_quota_full[op_p3.part];
--  assign writeback_quota_refused = victim_dirty & writeback_quota_full[op_p3.part];
--  assign miss_resources = mshr_available & ~miss_quota_refused & ~no_victim & (~victim_dirty | (writeback_available & ~writeback_quota_refused)) & (~victim_holders | snoop_available);
-+  // An uncached write takes a writeback entry for its merged line.
-+  assign writeback_needed = victim_dirty | (uncached & is_write);
-+  assign writeback_quota_refused = writeback_needed & writeback_quota_full[op_p3.part];
-+  assign miss_resources = mshr_available & ~miss_quota_refused & ~no_victim & (~writeback_needed | (writeback_available & ~writeback_quota_refused)) & (~victim_holders | snoop_available);
+   assign writeback_quota_refused = victim_dirty & writeback_quota_full[op_p3.part];
+   assign miss_resources = mshr_available & ~miss_quota_refused & ~no_victim & (~victim_dirty | (writeback_available & ~writeback_quota_refused)) & (~victim_holders | snoop_available);
    assign miss_start = miss & miss_resources;
++  // An uncached write takes a writeback entry for its merged line.
++  assign uncached_start = miss_any & uncached & mshr_available & ~miss_quota_refused & (~is_write | (writeback_available & ~writeback_quota_full[op_p3.part]));
  
    // core writeback outcomes
-@@ -408,7 +430,7 @@
-     wait_events[EVENT_MSHR] = line_busy_mshr | hit_pending | (hit_unique & ~recall_wait & ~mshr_available) | (miss & (~mshr_available | miss_quota_refused | no_victim));
+   assign writeback_hit = own_unique;
+@@ -405,10 +434,10 @@
+   // wake events for a replay
+   always_comb begin
+     wait_events = '0;
+-    wait_events[EVENT_MSHR] = line_busy_mshr | hit_pending | (hit_unique & ~recall_wait & ~mshr_available) | (miss & (~mshr_available | miss_quota_refused | no_victim));
++    wait_events[EVENT_MSHR] = line_busy_mshr | hit_pending | (hit_unique & ~recall_wait & ~mshr_available) | (miss_any & (~mshr_available | miss_quota_refused)) | (miss & no_victim);
      wait_events[EVENT_RECALL] = line_busy_recall | hit_pending | recall_wait | recall_start;
      wait_events[EVENT_MERGE] = (hit_any & hit_merging) | (miss & no_victim);
 -    wait_events[EVENT_DRAIN] = line_busy_writeback | (miss & victim_dirty & (~writeback_available | writeback_quota_refused));
-+    wait_events[EVENT_DRAIN] = line_busy_writeback | (miss & writeback_needed & (~writeback_available | writeback_quota_refused));
++    wait_events[EVENT_DRAIN] = line_busy_writeback | (miss & victim_dirty & (~writeback_available | writeback_quota_refused)) | (miss_any & uncached & is_write & (~writeback_available | writeback_quota_full[op_p3.part]));
      wait_events[EVENT_SNOOP] = line_busy_snoop | (hit_unique & ~recall_wait & ~snoop_available) | (hit_any & hit_snoop & ~snoop_available) | (miss & victim_holders & ~snoop_available);
    end
  
-@@ -451,16 +473,16 @@
-     target_state = hit_state;
-     touch = 1'b0;
-     if (is_fill) begin
--      write_target = 1'b1;
-+      write_target = ~op_p3.nocache;
-       target_way = op_p3.fill_way;
-       target_state = install_state;
--      touch = 1'b1;
-+      touch = ~op_p3.nocache;
-     end else if (is_writeback) begin
-       write_target = writeback_hit;
-       target_state = returned_state;
--    end else if (is_request & ~is_reserved & ~blocked) begin
-+    end else if (is_request & ~is_reserved & ~blocked & ~op_p3.nocache) begin
-       if (miss) begin
--        write_target = miss_start;
-+        write_target = miss_start & ~uncached;
-         target_way = victim_way;
-         target_state = reserve_state;
-       end else begin
-@@ -524,12 +546,17 @@
+@@ -522,14 +551,19 @@
+     decision.tag_corrected = (is_request | is_writeback) & (|corrected_way);
+     decision.tag_uncorrectable = (is_request | is_writeback) & (|uncorrectable_way);
  
-     if (is_fill) begin
+-    if (is_fill) begin
++    if (fill_any) begin
        decision.serve = 1'b1;
 -      decision.write_line = 1'b1;
 -      decision.fill_response = ~is_write;
@@ -622,41 +633,48 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
      end
  
      if (is_writeback) begin
-@@ -546,7 +573,12 @@
+@@ -546,7 +580,12 @@
      end
  
      if (is_request & ~is_reserved) begin
 -      if (blocked) begin
 +      if (op_p3.nocache) begin
 +        // an uncached write waits in the replay queue until its line has left on mem_wb
-+        decision.replay = blocked;
-+        decision.serve = ~blocked;
-+        decision.ack = ~blocked;
++        decision.replay = line_blocked;
++        decision.serve = ~line_blocked;
++        decision.ack = ~line_blocked;
 +      end else if (blocked) begin
          decision.replay = 1'b1;
        end else if (hit_unique) begin
          decision.replay = 1'b1;
-@@ -567,8 +599,10 @@
+@@ -567,8 +606,10 @@
          decision.snoop_mask = hit_snoop_mask;
          decision.snoop_hold = hit_serve & hit_snoop;
        end else begin
 -        decision.replay = ~miss_start;
-+        decision.replay = ~miss_start | (uncached & is_write);
-         decision.allocate_miss = miss_start;
-+        decision.nocache = miss_start & uncached;
-+        decision.writeback_reserve = miss_start & uncached & is_write;
+-        decision.allocate_miss = miss_start;
++        decision.replay = ~(miss_start | uncached_start) | (uncached & is_write);
++        decision.allocate_miss = miss_start | uncached_start;
++        decision.nocache = uncached_start;
++        decision.writeback_reserve = uncached_start & is_write;
          decision.victim_recall = miss_start & victim_unique;
          decision.recall_line = victim_line;
          decision.read_line = miss_start & victim_dirty;
-@@ -579,7 +613,7 @@
-         decision.snoop_op = victim_unique ? SNOOP_RECALL : SNOOP_INVALIDATE;
+@@ -576,12 +617,12 @@
+         decision.allocate_writeback = miss_start & victim_dirty;
+         decision.writeback_line = victim_line;
+         decision.snoop = miss_start & victim_holders;
+-        decision.snoop_op = victim_unique ? SNOOP_RECALL : SNOOP_INVALIDATE;
++        decision.snoop_op = (miss & victim_unique) ? SNOOP_RECALL : SNOOP_INVALIDATE;
          decision.snoop_mask = victim_state.presence;
          decision.snoop_line = victim_line;
--        decision.evict = miss_start & victim_state.valid;
-+        decision.evict = miss_start & victim_valid;
+         decision.evict = miss_start & victim_state.valid;
          decision.evict_owner = victim_state.owner;
-         decision.quota_refused[op_p3.part] = miss & (miss_quota_refused | writeback_quota_refused);
+-        decision.quota_refused[op_p3.part] = miss & (miss_quota_refused | writeback_quota_refused);
++        decision.quota_refused[op_p3.part] = miss_any & (miss_quota_refused | (miss & writeback_quota_refused) | (uncached & is_write & writeback_quota_full[op_p3.part]));
        end
+       decision.wait_events = wait_events;
+       decision.release_credit = ~decision.serve;
 diff -ruN a/rtl/llc_writeback_quota.sv b/rtl/llc_writeback_quota.sv
 --- a/rtl/llc_writeback_quota.sv
 +++ b/rtl/llc_writeback_quota.sv
