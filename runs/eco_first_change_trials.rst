@@ -1,9 +1,9 @@
-First change after freeze: three ways of building it
-=====================================================
+First change after freeze: five ways of building it
+====================================================
 
 The first change (occupancy eviction) misses setup in the state loop by several nanoseconds on
 every build so far, and it adds about ten times its budget of 300 cells. This record keeps the
-three ways of building it that were tried, so that the miss stands with its best figure and its cause.
+ways of building it that were tried, so that the miss stands with its best figure and its cause.
 
 Where the time goes
 -------------------
@@ -22,8 +22,8 @@ of them new, against 22 on run 12's worst path. The new ones take 12.5 ns where 
 some moved over 200 um, and three of them drive 100 to 250 fF with 1.2 to 1.45 ns of slew
 (``eco1_cell261``, ``eco1_cell1916``, ``eco1_cell1917``).
 
-The three ways
---------------
+The first three ways
+--------------------
 
 1. Copy the changed cones as synthesis left them (run 11). The new cells were unsized and
    unbuffered: a tag macro's write enable saw 4.44 ns of slew and setup missed by 13.13 ns at the
@@ -128,12 +128,65 @@ DPL-0033; it is not used. The spread shortens the wires of the loop's new cells 
 depth. Routed, run 18 read -1.966 ns at the state macros' port B and -2.851 ns at the worst
 register of the loop (:doc:`eco_global_place`).
 
+A fifth way: a patch that the database's next-state logic carries
+-----------------------------------------------------------------
+
+The locator rebuilt the port B data and the bypass registers whole because the patch changed the
+formulas of ``write_target``, ``miss_resources`` and ``miss_start``, which have no net of their
+old function in the database. Commit d77be36 writes the same change so that the next-state logic
+keeps the base's text. An uncached miss clears ``miss`` and takes the hit branch, where nothing is
+written. A replayed uncached WRITE sets ``blocked``, and an uncached fill clears ``is_fill``. The
+outcome struct reads the new ``miss_any``, ``line_blocked``, ``fill_any`` and ``uncached_start``.
+``miss``, ``blocked`` and ``is_fill`` (the net of ``decision.install``) have nets of their old
+function, so the locator cuts there. An induction proof with Yosys's ``equiv_induct`` of the new
+state-loop module against the previous patch's differs only in ``decision.way`` of an uncached
+fill, which nothing reads, since such a fill writes no tag, data or state. The bench passes on
+both patched copies with the base's figures (16 of 16, 100% of lines, 99.79% of branches,
+mutants 28 of 30 and 17 of 20 in control).
+
+A first try cut ``is_request`` instead of ``blocked``. Its database net is also
+``writeback_quota_unit.request_in_p3``, so the new function reached the request front end, and
+1,561 points were rebuilt whole with 3,959 cells added. It was dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Locate on run 12's database
+     - Previous patch
+     - Commit d77be36
+   * - Points rebuilt whole
+     - 804
+     - 700
+   * - Of them in the state loop
+     - 38 ``written_1`` D pins, 38 port B pins and others
+     - ``allocate_miss_p4`` only
+   * - Logic cells of the change
+     - 2,268
+     - 1,958
+   * - Cells that repair added (trial)
+     - 698
+     - 603
+   * - Slow setup of the legalised placement (trial)
+     - -2.355 ns
+     - -2.169 ns
+   * - State loop at placement (trial)
+     - -1.42 ns
+     - -1.14 ns
+
+The trial's worst loop path now runs from ``state_loop.bypass_2`` through the base's state select,
+seven wire buffers (0.80 ns), the change's owner compare and candidate mask (10 cells, from
+``eco1_cell49`` to ``eco1_cell593``), six ``buf_2`` of setup repair in a row, each driving only
+the next (0.79 ns), and the base's next-state logic to ``B_DIN[8]`` of a state macro. The owner
+compare is the change's own depth. The wire buffers and the chain are not.
+
 What is left
 ------------
 
-None of the three ways reaches the loop's reserve, nor does the fourth. A build that meets it has
-to keep the database's own logic behind the victim choice, which means a patch whose changed signals all have a net of their
-old function in the database, or a search for such patch points that the locator does not make.
-The cell count has the same root, and another: the fill buffer's shared write input, which takes
-the merged beat of an uncached WRITE, is 129 bits wide and needs a multiplexer on each. Both stay
-open in the README.
+None of the five ways reaches the loop's reserve. The fifth, routed as run 21
+(:doc:`eco_state_loop_cuts`), read -1.329 ns at the state macros' port B against -1.966 ns on run
+18, and -2.531 ns at the worst register against -2.851 ns. What is left is the owner compare,
+which is the change's own depth, the strings of repair buffers on the loop, and the registers
+whose enable the uncached WRITE changes, which the locator still rebuilds whole. The cell count
+has two roots: those rebuilt registers, and the fill buffer's shared write input, which takes the
+merged beat of an uncached WRITE, is 129 bits wide and needs a multiplexer on each. Both stay open
+in the README.

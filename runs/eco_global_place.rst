@@ -66,7 +66,9 @@ clock pin: ``ahb_hrdata[17]`` CLK reads 191.85 ps of slew at the typical corner 
 Every leaf of hclk holds 8 flops, so the four ``registers.snapshot_refused`` flops join the tree
 net of ``clkbuf_4_1__f_hclk``, which also clocks ``ahb_hrdata[17]``; they now lie 21 to 96 um
 from that buffer (790 to 970 um on run 16), and their pins and wire load its net. Clock skew
-passes (0.539 ns at the slow corner).
+passes (0.539 ns at the slow corner). The claim that every leaf of hclk held 8 flops was wrong:
+three leaves hold 3 or 4 flops and a load cell, and run 20 puts the four flops on one of them
+(:doc:`eco_state_loop_cuts`).
 
 Pictures
 --------

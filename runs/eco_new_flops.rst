@@ -140,7 +140,9 @@ wire, took it 23 ps over (2.531 ns against 2.507 ns).
 *Second change, hclk.* Every leaf of hclk already holds 8 flops, so the 4 new
 ``registers.snapshot_refused`` flops hang on ``clkbuf_4_1__f_hclk``, a net inside the tree, and
 stay where their logic put them, 790 to 970 um from that buffer. Hold and slew still pass there,
-but this is not a tree that a chip team would take.
+but this is not a tree that a chip team would take. The claim that every leaf was full was wrong:
+three leaves of hclk hold 3 or 4 flops and a load cell of the tree builder, which
+``flow/eco/apply.py`` did not count as leaves then (:doc:`eco_state_loop_cuts`).
 
 Run 17: gated flops next to their gate
 --------------------------------------

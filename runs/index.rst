@@ -210,3 +210,33 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (router and DRC deck)
      - 3,333,020 (cells and macros, final)
      - :doc:`eco_global_place`
+   * - 20
+     - sign-off without DRC and LVS (second change after freeze, on run 18, commit 647a2b8, working build)
+     - -2.885 (slow, extracted)
+     - -1,060 (slow, extracted)
+     - 22.47 (slow, extracted)
+     - +0.043 (fast, extracted)
+     - 0
+     - 0 (router); DRC deck not run
+     - not measured
+     - :doc:`eco_state_loop_cuts`
+   * - 21
+     - sign-off without DRC and LVS (first change after freeze, on run 12, commit d77be36, working build)
+     - -2.531 (slow, extracted)
+     - -888.2 (slow, extracted)
+     - 22.47 (slow, extracted)
+     - +0.048 (fast, extracted)
+     - 0
+     - 0 (router); DRC deck not run
+     - not measured
+     - :doc:`eco_state_loop_cuts`
+   * - 22
+     - clean-checkout ``make signoff`` of commit 34b5a6a: base signed off again, first change to the slack check, ended during the second change
+     - -2.851 (first change, slow, extracted)
+     - -1,042 (first change, slow, extracted)
+     - 22.64 (first change, slow, extracted)
+     - +0.039 (first change, fast, extracted)
+     - 0
+     - 0 (router); DRC deck not run on the first change
+     - not measured
+     - :doc:`eco_state_loop_cuts`

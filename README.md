@@ -221,33 +221,81 @@ and slew misses of run 16 are gone. What is left of the state loop is depth, not
 path has no stage over 0.81 ns, but it passes 44 cells of the change and its repair, where run
 12's worst loop path had 22 cells in all. The second change's one new miss is a clock slew of
 191.85 ps on one pin of an hclk tree net, to which its four `registers.snapshot_refused` flops
-are joined, since every leaf of hclk is full.
+are joined. The reason given then, that every leaf of hclk was full, was wrong (runs 20 to 22
+below).
 
 The hand-off views of both revisions (`make handoff-eco1`, `make handoff-eco2`) were built from
 runs 18 and 19 in the working build: GDS, netlist, LEF, SPEF and Liberty for each corner, the
 standalone SDC of each mode and the pin table, in 435 s and 390 s of stages.
 
+### Runs 20 to 22
+
+Run 20 builds the second change again on run 18, with commit 647a2b8, which counts a clock leaf
+with a balancing load cell of the tree builder as a leaf. Three leaves of hclk hold 3 or 4 flops
+and such a cell, so the four `registers.snapshot_refused` flops now join `clknet_leaf_59_hclk`.
+Run 21 builds the first change on run 12 with commit d77be36, whose RTL patch leaves the state
+loop's next-state logic to the database: an uncached miss clears `miss`, a replayed uncached WRITE
+sets `blocked` and an uncached fill clears `is_fill`, and the locator cuts there. Run 22 is `make
+signoff` on a clean clone of commit 34b5a6a, the flow of runs 18 and 19. Four runs at once ran
+the machine out of memory at about 17:25, and the kernel killed the sign-off of runs 21 and 22, so
+runs 20 and 21 were signed off without DRC and LVS to finish in the session, and run 22 was
+ended.
+`runs/eco_state_loop_cuts.rst` has the causes, the worst paths and the pictures.
+
+| Item | Second change on run 18, run 20 | First change, run 21 | Run 22, clean checkout of 34b5a6a |
+|---|---|---|---|
+| Commit and build | 647a2b8, working build | d77be36, working build | 34b5a6a, clean checkout, empty HOME |
+| Verdict | not signed off. SIGNOFF FAIL of a run without DRC, LVS, bench, mutants, coverage and gate-level simulation: 18 passed; failed antenna (1 net), clocks (1 pin) and goals (the cell goal passes at 229 and the die area at 5,955,395 um2; the bench goals were unmeasured in that run); open slack | not signed off. SIGNOFF FAIL of a run without DRC, LVS, bench, mutants and gate-level simulation: 14 passed; open slack; failed goals (the cell goal open under its row, the bench and die-area goals unmeasured in that run). The first, full run had passed design, structure, frozen, placement, antenna, grid, crossings, equivalence and coverage before it was killed | base: SIGNOFF PASS, 28 passed, the project's checks pass. First change: sign-off killed after its slack check, with the same figures as run 18. Second change: ended at its antenna stage |
+| Cells added (logic, new flops, repair, routed fix), moved, removed | 229 (146, 20, 62, 1) and 11 diodes; 0; 55 | 2,612 (1,958, 80, 574, 0) and 38 diodes; 0; 1,283 | first change: 3,052 (2,268, 80, 698, 6) and 37 diodes; 0; 1,687, as run 18 |
+| Equivalence with the patched RTL | passes | passes | passes (first change) |
+| Setup, func, slow / typical / fast (WNS, TNS) | -2.885 ns (TNS -1,060 ns, 790 endpoints) / +0.931 ns / +2.064 ns | -2.531 ns (TNS -888.2 ns, 1,122 endpoints) / +1.123 ns / +2.170 ns | first change: -2.851 ns (TNS -1,042 ns, 787) / +0.938 / +2.067 ns |
+| Setup, shift, slow / typical / fast | +22.47 / +25.48 / +27.13 ns | +22.47 / +25.50 / +27.17 ns | +22.64 / +25.59 / +27.22 ns |
+| Hold, func and shift, slow / typical / fast | +0.129 / +0.091 / +0.043 ns | +0.120 / +0.085 / +0.048 ns | +0.128 / +0.090 / +0.039 ns |
+| Clocks, electrical, antenna | clock slew 153.84 ps at the typical corner on 1 pin, `ahb_hrdata[17]` CLK (limit 150 ps; 145.5 ps on the base and on run 18); electrical passes; antenna fails on 1 net (`net56386`, ratio 252.06 against 200) after 3 rounds (8 diodes) and the routed fix (3 diodes) | pass; antenna 0 nets after 2 rounds (38 diodes) | pass (first change) |
+| State loop at port B (`make check-loop-eco1`), reserve 1.0 ns | -2.001 ns, from the first change of run 18 | -1.329 ns | not run |
+| Clock insertion and skew, slow / typical / fast | 2.375 / 1.559 / 1.088 ns, skew 0.541 / 0.372 / 0.273 ns: passes | 2.357 / 1.547 / 1.080 ns, skew 0.544 / 0.374 / 0.273 ns: passes | not run |
+| Scan chains and flush, four-state reset | 8 chains of 1,392 to 1,395 on clk (0.2%), 460 on hclk; flush and reset pass; size passes (240 with diodes) | 8 chains of 1,392 to 1,395 on clk (0.2%), 452 on hclk; flush and reset pass | not run |
+| Run time | edits 1,364 s, antennas 3,666 s, routed fix 8,322 s (its diode repair crashed and the fallback ran by itself), at 3 cores beside other runs | edits 1,844 s, antennas 1,997 s, routed fix 384 s, finish 29 s, at 4 cores beside other runs | base rebuilt and signed off in 2 h 50 min, its project checks done at 2 h 59 min; first change edits 1,605 s, antennas 1,318 s, routed fix 2,140 s (both repairs crashed once and the fallback ran by itself) |
+
+The state loop improved by 0.64 ns at port B and 0.32 ns at the worst register, and the first
+change added 440 cells fewer, but it still misses its reserve and its goal of 300 cells. Its worst
+endpoint is now `address_compare.writeback_line[50]`, a register whose enable the uncached WRITE
+changes and which the locator still rebuilds whole behind the victim choice. The second change's new hclk flops now all sit on leaves of hclk, but `ahb_hrdata[17]` CLK, 4.5 ps under the slew limit on the base, reads 153.84 ps on run 20 while its net keeps its wire, a rise whose cause was not found in this session, and one net keeps an antenna ratio of 252 after every round of repair. Run 22
+shows that the committed flow of runs 18 and 19 rebuilds the base and the first change from a
+clean checkout, crashes of the diode repair included, and gives the same figures; no clean-checkout
+run has yet finished both changes with this flow.
+
 ## Open items
 
 The base passes with nothing pending. The misses of both changes after freeze stand in
-`signoff/pending`, a row each with its figure and cause, as runs 18 and 19 measured them, since
-their flow is the committed one. Beyond them:
+`signoff/pending`, a row each with its figure and cause: the first change's as run 21 measured
+it with the committed patch, and the second change's as run 20 measured it on run 18. Beyond
+them:
 
-- Neither change after freeze is signed off. The first change needs a shallower design of its RTL
-  patch: spread by the global placer, its worst path has no slow stage left, but the state loop
-  still misses by 2.851 ns at the slow corner (-1.966 ns at the state macros' port B against a
-  reserve of 1.0 ns) because 44 of the path's 52 cells are the change's own or its repair's
-  (run 18). Its cell budget is open too (3,052 cells against 300). The four ways of building it
-  are in `runs/eco_first_change_trials.rst`.
+- Neither change after freeze is signed off. The first change's state loop is now carried by the
+  database's own next-state logic, but still misses by 1.329 ns at the state macros' port B
+  against a reserve of 1.0 ns, and its worst register by 2.531 ns, at
+  `address_compare.writeback_line[50]` (run 21). What is left is the owner compare, strings of
+  repair buffers (six wire buffers ahead of the owner compare, and six `buf_2` in a row, each
+  driving only the next, in the placement trial), and the registers whose enable the uncached
+  WRITE changes, which the locator still rebuilds whole. Its cell budget is open too (2,612
+  against 300). The five ways of building it are in `runs/eco_first_change_trials.rst`.
+- No second change has been built on run 21's first change. The committed flow builds it there;
+  runs 19 and 20 built it on run 18.
+- The second change's new hclk flops now sit on leaves of hclk, but `ahb_hrdata[17]` CLK reads
+  153.84 ps against 150 ps on run 20 (145.5 ps on the base), with the cause not found, and one
+  net keeps an antenna ratio of 252.06 after every round of repair (run 20).
+- No clean-checkout `make signoff` has finished both changes with the current flow. Run 22
+  (commit 34b5a6a) signed off the base again and reproduced run 18's first change to its slack
+  check, and was then ended. Release 1.0 stays the declared release. Four runs at once exceed
+  the machine's 47 GB: a sign-off takes up to 9 GB beside its DRC runs, so sign-offs must not
+  overlap with two builds.
+- Runs 20 and 21 were signed off without DRC and LVS, so that they finished in the session after
+  run 21's full sign-off was killed for memory. Run 21's bench and mutants ran on its patched copy
+  before the build, not in its sign-off.
 - The routed fix of a change buffers a net over its slew limit on the free place nearest its
   driver. A driver in a full channel between macros has none within 100 um, as run 17's
-  `_118447_` had none; the stage then lists the net as left. Runs 18 and 19 had no such net.
-- Every leaf of hclk holds 8 flops, so the second change's 4 `registers.snapshot_refused` flops
-  hang on a net inside the hclk tree, now 21 to 96 um from its buffer (run 19; 790 to 970 um on
-  run 16). Sign-off and the clock check pass them, but the specification's rule of new flops on
-  existing leaf nets is not met for these four, and the tree wants a leaf of its own there.
-- Runs 18 and 19 were built from the working build. The next clean-checkout `make signoff`
-  builds both on the committed flow; it was last run on commit 778ac2f.
+  `_118447_` had none; the stage then lists the net as left. Runs 18 to 21 had no such net.
 - The timing repair on the routed database (`make eco`) is out of the chain. On run 11 it fixed
   the three hold misses that the flow's own timing sees, but made setup -0.258 ns and the tag
   macros' input slew 1.16 ns.
@@ -255,5 +303,6 @@ their flow is the committed one. Beyond them:
   signoff`. It was last built for runs 18 and 19, from the working build.
 - In a working build the patched copies take the checkout's `signoff/` only when their sources
   change, so a new `signoff/pending` reaches a revision's sign-off there only after that. A clean
-  checkout copies it whole.
+  checkout copies it whole. A change to the first change's patch also rebuilds the second
+  change's patched copy, and with it every stage of the second change.
 - The state array has no protection of its own, as the specification's known limits say.
