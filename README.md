@@ -252,9 +252,9 @@ ended.
 | Setup, shift, slow / typical / fast | +22.47 / +25.48 / +27.13 ns | +22.47 / +25.50 / +27.17 ns | +22.64 / +25.59 / +27.22 ns |
 | Hold, func and shift, slow / typical / fast | +0.129 / +0.091 / +0.043 ns | +0.120 / +0.085 / +0.048 ns | +0.128 / +0.090 / +0.039 ns |
 | Clocks, electrical, antenna | clock slew 153.84 ps at the typical corner on 1 pin, `ahb_hrdata[17]` CLK (limit 150 ps; 145.5 ps on the base and on run 18); electrical passes; antenna fails on 1 net (`net56386`, ratio 252.06 against 200) after 3 rounds (8 diodes) and the routed fix (3 diodes) | pass; antenna 0 nets after 2 rounds (38 diodes) | pass (first change) |
-| State loop at port B (`make check-loop-eco1`), reserve 1.0 ns | -2.001 ns, from the first change of run 18 | -1.329 ns | not run |
-| Clock insertion and skew, slow / typical / fast | 2.375 / 1.559 / 1.088 ns, skew 0.541 / 0.372 / 0.273 ns: passes | 2.357 / 1.547 / 1.080 ns, skew 0.544 / 0.374 / 0.273 ns: passes | not run |
-| Scan chains and flush, four-state reset | 8 chains of 1,392 to 1,395 on clk (0.2%), 460 on hclk; flush and reset pass; size passes (240 with diodes) | 8 chains of 1,392 to 1,395 on clk (0.2%), 452 on hclk; flush and reset pass | not run |
+| State loop at port B (`make check-loop-eco1`), reserve 1.0 ns | -2.001 ns, from the first change of run 18 | -1.329 ns | not finished |
+| Clock insertion and skew, slow / typical / fast | 2.375 / 1.559 / 1.088 ns, skew 0.541 / 0.372 / 0.273 ns: passes | 2.357 / 1.547 / 1.080 ns, skew 0.544 / 0.374 / 0.273 ns: passes | not finished |
+| Scan chains and flush, four-state reset | 8 chains of 1,392 to 1,395 on clk (0.2%), 460 on hclk; flush and reset pass; size passes (240 with diodes) | 8 chains of 1,392 to 1,395 on clk (0.2%), 452 on hclk; flush and reset pass | first change: 8 chains of 1,392 to 1,394 on clk (0.1%), 452 on hclk; the size check fails (3,052 and 37 diodes); flush, reset, clock and loop checks not finished before the run was ended |
 | Run time | edits 1,364 s, antennas 3,666 s, routed fix 8,322 s (its diode repair crashed and the fallback ran by itself), at 3 cores beside other runs | edits 1,844 s, antennas 1,997 s, routed fix 384 s, finish 29 s, at 4 cores beside other runs | base rebuilt and signed off in 2 h 50 min, its project checks done at 2 h 59 min; first change edits 1,605 s, antennas 1,318 s, routed fix 2,140 s (both repairs crashed once and the fallback ran by itself) |
 
 The state loop improved by 0.64 ns at port B and 0.32 ns at the worst register, and the first
