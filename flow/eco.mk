@@ -31,6 +31,21 @@ BACK_OPENROAD_PYTHON = taskset -c $(BACK_CPUS) $(OPENROAD_PYTHON)
 ECO_GLOBAL_PLACE = 1
 ECO_GLOBAL_DENSITY = 0.95
 
+# The spread of the repaired logic is undone where it costs more slow-corner
+# setup than this, in ns. It cost the first change 0.19 ns on run 21, where it
+# is kept, and the second change 2.75 ns on run 23, whose new flops lay far
+# from their leaves, and nothing on runs 26 and 27.
+ECO_SPREAD_LOSS = 0.5
+
+# Touched nets routed at twice the spacing, for the second change: on runs 20,
+# 23 and 27 its wires beside a clock net of the base pushed a clock pin over
+# the slew limit. The detailed route took 4,238 s with it on run 26, and 431 s
+# without it on run 27.
+# The first change reroutes about 2,500 nets and keeps the stock spacing, which
+# no run has tried to widen.
+ECO_ROUTE_SPACING_eco1 = 0
+ECO_ROUTE_SPACING_eco2 = 1
+
 # Repair of a routed change after its antennas, in ns. A net with a load over
 # ECO_FIX_SLEW, 5% inside the cells' 2.507 ns limit at the slow corner, gets a
 # buffer on the free place nearest its driver, within ECO_FIX_REACH um; hold
@@ -81,7 +96,8 @@ eco1 eco2: %: %-source
 	@BUILD=$(ECO_BUILD)/$@ $(STAGE) apply --after locate --inputs $(BACK_COMMON) flow/eco/apply.py \
 	  --outputs $(ECO_BUILD)/$@/10_detail.odb -- env BACK=$(ECO_BUILD)/$@ ECO_START_ODB=$(ECO_START_$@) \
 	  ECO_EDITS=$(ECO_BUILD)/$@/edits.json ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_GLOBAL_PLACE=$(ECO_GLOBAL_PLACE) \
-	  ECO_GLOBAL_DENSITY=$(ECO_GLOBAL_DENSITY) $(ECO_OPENROAD_PYTHON) flow/eco/apply.py
+	  ECO_GLOBAL_DENSITY=$(ECO_GLOBAL_DENSITY) ECO_SPREAD_LOSS=$(ECO_SPREAD_LOSS) ECO_ROUTE_SPACING=$(ECO_ROUTE_SPACING_$@) \
+	  $(ECO_OPENROAD_PYTHON) flow/eco/apply.py
 	@BUILD=$(ECO_BUILD)/$@ $(STAGE) antenna --after apply --inputs $(BACK_COMMON) flow/eco/antenna.tcl flow/eco/diodes.tcl \
 	  --outputs $(ECO_BUILD)/$@/10_route.odb -- sh -c '\
 	  BACK=$(ECO_BUILD)/$@ $(ECO_OPENROAD) flow/eco/antenna.tcl || \
@@ -124,7 +140,7 @@ eco1-trial eco2-trial: %-trial:
 	  --edits $(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/edits.json $(ECO_LOCATE_OPTIONS) \
 	  > $(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/logs/locate.log 2>&1
 	env BACK=$(ECO_BUILD)/$*-$(ECO_TRIAL_NAME) ECO_START_ODB=$(ECO_START_$*) \
-	  ECO_EDITS=$(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/edits.json ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_TRIAL=1 \
+	  ECO_EDITS=$(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/edits.json ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_TRIAL=1 ECO_SPREAD_LOSS=$(ECO_SPREAD_LOSS) \
 	  ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) $(ECO_OPENROAD_PYTHON) flow/eco/apply.py \
 	  > $(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/logs/apply.log 2>&1
 	@cat $(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/reports/trial.json

@@ -179,14 +179,50 @@ seven wire buffers (0.80 ns), the change's owner compare and candidate mask (10 
 the next (0.79 ns), and the base's next-state logic to ``B_DIN[8]`` of a state macro. The owner
 compare is the change's own depth. The wire buffers and the chain are not.
 
+Strings of repair buffers
+-------------------------
+
+The trial above (``c2``) was run before commit 647a2b8 changed where new flops go. Two trials on
+the same edit list with the flow of commit 1cdd9b1 (4 threads, ``make eco1-trial``) tested
+whether removing the strings of setup-repair buffers pays. The second removes, after setup repair
+and before hold repair, every ``rebuffer`` cell whose only load is another one, by name with
+``remove_buffers``. It found one such cell. The six ``buf_2`` in a row of ``c2`` did not form
+with that commit's flop placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Cells added
+     - Slow setup after repair (ns)
+     - Slow setup of the legalised placement (ns)
+     - State loop (ns)
+   * - ``base2``: commit 1cdd9b1
+     - 2,612
+     - -2.070
+     - -2.306
+     - -0.96
+   * - ``chains2``: strings removed
+     - 2,611
+     - -2.071
+     - -2.338
+     - -1.02
+
+Removing the strings gained nothing, so it is not in the flow. The worst loop path of ``base2``
+holds no string of setup-repair buffers. Its 0.83 ns of wire buffers (``load_slew54933`` and
+``wire54927`` to ``wire54932``, six ``buf_8``) carry the base's owner select, ``_123284_`` at x =
+41 um beside the state macros, to the change's owner compare ``eco1_cell49`` at x = 841 um, which the
+spread put beside its loads in the candidate mask (x = 880 and 965 um), on the way to the bypass
+registers at x = 1,092 um. The places are those of run 21, whose worst path has the same cells.
+
 What is left
 ------------
 
-None of the five ways reaches the loop's reserve. The fifth, routed as run 21
+None of the ways tried reaches the loop's reserve. The fifth, routed as run 21
 (:doc:`eco_state_loop_cuts`), read -1.329 ns at the state macros' port B against -1.966 ns on run
 18, and -2.531 ns at the worst register against -2.851 ns. What is left is the owner compare,
-which is the change's own depth, the strings of repair buffers on the loop, and the registers
-whose enable the uncached WRITE changes, which the locator still rebuilds whole. The cell count
-has two roots: those rebuilt registers, and the fill buffer's shared write input, which takes the
-merged beat of an uncached WRITE, is 129 bits wide and needs a multiplexer on each. Both stay open
-in the README.
+which is the change's own depth, the wire from the owner select to it, and the registers whose
+enable the uncached WRITE changes, which the locator still rebuilds whole. The cell count has two
+roots: those rebuilt registers, and the fill buffer's shared write input, which takes the merged
+beat of an uncached WRITE, is 129 bits wide and needs a multiplexer on each. Both stay open in the
+README.

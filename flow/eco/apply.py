@@ -493,6 +493,52 @@ if moved_to_leaf:
         inst.setPlacementStatus("PLACED")
     for inst in moved_to_leaf:
         inst.setPlacementStatus("LOCKED")
+
+# A flop that the legaliser put far from its leaf's buffer loads the leaf with
+# its wire. On run 23 two flops 236 um from theirs read 170 ps of clock slew at
+# the typical corner against 150 ps, and run 21's new flops, up to 131 um from
+# theirs, passed. A flop further than FLOP_REACH from a buffer's leaf takes the
+# free place nearest the buffer of the leaf of its clock nearest to it that has
+# one within LEAF_ROOM um.
+FLOP_REACH = 150
+LEAF_ROOM = 100
+unit = block.getDbUnitsPerMicron()
+for inst in moved_to_leaf:
+    take(inst.getBBox(), keep_sorted=True)
+replaced = []
+for flop in edits["new_flops"]:
+    inst = inst_named(flop["name"])
+    leaf = flop_leaf[flop["name"]]
+    leaf_driver = driver(leaf).getInst()
+    if leaf_driver.findITerm("GCLK") is not None or distance(center(inst), center(leaf_driver)) <= FLOP_REACH * unit:
+        continue
+    options = []
+    for net, pure, source in leaf_nets.values():
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getInst() != inst]
+        if source != leaf_nets[leaf.getName()][2] or not pure or len(loads) >= 8 or \
+                driver(net).getInst().findITerm("GCLK") is not None:
+            continue
+        options.append((distance(center(inst), center(driver(net).getInst())), net.getName(), net))
+    for gap, name, net in sorted(options):
+        place = free_place(center(driver(net).getInst()), inst.getMaster().getWidth(), 2 * LEAF_ROOM * unit)
+        if place is None or place[0] > LEAF_ROOM * unit:
+            continue
+        cost, x, y, orient = place
+        if net != leaf:
+            connect(inst, "CLK", net)
+            flop_leaf[flop["name"]] = net
+        inst.setPlacementStatus("PLACED")
+        inst.setOrient(orient)
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("LOCKED")
+        take(inst.getBBox(), keep_sorted=True)
+        replaced.append(inst)
+        break
+    else:
+        print(f"{flop['name']}: none of the {len(options)} leaves of its clock with fewer than 8 loads has room "
+              f"within {LEAF_ROOM} um of its buffer", flush=True)
+if replaced:
+    step(f"{len(replaced)} new flops far from their leaf's buffer moved next to a leaf buffer with room")
 far = {True: 0, False: 0}
 for name in sorted(flop_names):
     leaf_driver = driver(flop_leaf[name]).getInst()
@@ -698,6 +744,7 @@ for inst in block.getInsts():
 if os.environ.get("ECO_GLOBAL_PLACE") == "1":
     flops_held = [inst for inst in created
                   if inst.getName() in flop_names and inst.getPlacementStatus() == "PLACED"]
+    places = {inst.getName(): inst.getLocation() for inst in created}
     for inst in flops_held:
         inst.setPlacementStatus("LOCKED")
     tcl(f"global_placement -skip_initial_place -skip_io -density {os.environ.get('ECO_GLOBAL_DENSITY', '0.7')}")
@@ -706,6 +753,18 @@ if os.environ.get("ECO_GLOBAL_PLACE") == "1":
     step("global placement of the repaired logic with every other cell held")
     tcl("estimate_parasitics -placement")
     repair_slack["spread"] = worst("estimated slack of the spread placement")
+
+    # The second change lost 2.75 ns here on run 23, where new flops lay far
+    # from their leaves: the spread pulled its few cells apart, up to 450 um
+    # between neighbours on one path, and nothing repairs setup after it. A
+    # spread that loses more than ECO_SPREAD_LOSS of slow setup is undone, and
+    # the legaliser takes the places of the repair.
+    loss = repair_slack["after"]["slow_setup"] - repair_slack["spread"]["slow_setup"]
+    if loss > float(os.environ["ECO_SPREAD_LOSS"]):
+        for inst in created:
+            inst.setLocation(*places[inst.getName()])
+        tcl("estimate_parasitics -placement")
+        repair_slack["spread_undone"] = worst(f"spread undone after a loss of {loss:.3f} ns")
 tcl("detailed_placement")
 for inst in held:
     inst.setPlacementStatus("PLACED")
@@ -819,6 +878,26 @@ for name in sorted(touched):
 tcl(f"global_route -end_incremental -congestion_report_file {reports}/congestion_eco.rpt")
 step(f"global route of {destroyed} touched nets")
 
+# A clock pin of the base can sit close to the slew limit: ahb_hrdata[17] CLK
+# reads 145.5 ps against 150 ps at the typical corner. On run 20 the second
+# change's wires ran beside its clock net, which gained 11.5 fF of coupling, and
+# the pin read 153.8 ps. Where ECO_ROUTE_SPACING is 1, the detailed router lays
+# the touched signal nets at twice the spacing, so a new wire leaves a free
+# track beside it. The rule is given after global routing and taken off after
+# detailed routing, because the global router stopped on it with GRT-0183 (heap
+# underflow) in a crowded place, and the later stages route globally again.
+spaced = []
+if os.environ.get("ECO_ROUTE_SPACING") == "1":
+    tcl("create_ndr -name eco_spacing -spacing {*2}")
+    rule = block.findNonDefaultRule("eco_spacing")
+    for name in sorted(touched):
+        net = block.findNet(name)
+        if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK") or name in clock_nets:
+            continue
+        net.setNonDefaultRule(rule)
+        spaced.append(net)
+    step(f"{len(spaced)} touched nets to be routed at twice the spacing")
+
 route_options = (f"-output_drc {reports}/eco_drc.rpt -or_seed $::env(ROUTE_SEED) "
                  f"-droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1")
 tcl(f"detailed_route {route_options}")
@@ -827,6 +906,8 @@ if not os.path.exists(drc_report):
     raise SystemExit(f"the router wrote no {drc_report}")
 violations = sum(1 for line in open(drc_report) if line.startswith("violation type"))
 step(f"detailed route, {violations} violations left")
+for net in spaced:
+    net.setNonDefaultRule(None)
 
 # Diodes and fill follow in a session of their own, because repair_antennas
 # crashed here on a database whose cells this session had removed.
@@ -848,6 +929,7 @@ summary = {
     "cells_removed": removed,
     "cell_limit": limit,
     "nets_rerouted": destroyed,
+    "nets_spaced": len(spaced),
     "router_violations": violations,
     "scan": chain_report,
     "chains": {port: len(members) for port, members in chains.items()},
