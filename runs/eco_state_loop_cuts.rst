@@ -160,7 +160,8 @@ buffers ahead of the owner compare, 0.81 ns, and in the placement trial six ``bu
 each driving only the next), and the registers whose enable the uncached WRITE changes
 (``address_compare.writeback_line``, ``mshr_recall_line``, ``snoop_line``), which the locator
 still rebuilds whole. Removing buffer chains after the spread was tried at placement and stopped
-before it gave a figure, so it is not in the flow.
+before it gave a figure. A later trial that removed them after setup repair gained nothing
+(:doc:`eco_first_change_trials`), so it is not in the flow.
 
 Sign-off of run 21
 ------------------

@@ -221,15 +221,15 @@ propagated, and hold is the worse of the slow and fast corners.
      - not measured
      - :doc:`eco_state_loop_cuts`
    * - 21
-     - sign-off without DRC and LVS (first change after freeze, on run 12, commit d77be36, working build)
+     - sign-off (first change after freeze, on run 12, commit d77be36, working build); first without DRC and LVS, then in full
      - -2.531 (slow, extracted)
      - -888.2 (slow, extracted)
      - 22.47 (slow, extracted)
      - +0.048 (fast, extracted)
      - 0
-     - 0 (router); DRC deck not run
-     - not measured
-     - :doc:`eco_state_loop_cuts`
+     - 0 (router and DRC deck)
+     - 3,328,775 (cells and macros, final)
+     - :doc:`eco_state_loop_cuts`, :doc:`eco_second_change_run21`
    * - 22
      - clean-checkout ``make signoff`` of commit 34b5a6a: base signed off again, first change to the slack check, ended during the second change
      - -2.851 (first change, slow, extracted)
@@ -240,3 +240,53 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (router); DRC deck not run on the first change
      - not measured
      - :doc:`eco_state_loop_cuts`
+   * - 23
+     - sign-off (second change after freeze, on run 21, commit 1cdd9b1, working build)
+     - -5.338 (slow, extracted)
+     - -921.3 (slow, extracted)
+     - 17.39 (slow, extracted)
+     - +0.049 (fast, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,332,256 (cells and macros, final)
+     - :doc:`eco_second_change_run21`
+   * - 24
+     - second change on run 21 with twice the spacing given before global routing; routed clean, then ended in its antenna stage, since run 26 has the same spacing
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 (router)
+     - not measured
+     - :doc:`eco_second_change_run21`
+   * - 25
+     - second change on run 21 with the spread undone and the spacing: first try stopped with GRT-0183 and nets left unrouted; second try, with the spacing for detailed routing only, ended in its detailed route, since run 26 has the same fixes and more
+     - -2.306 (slow, placement estimate)
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+     - :doc:`eco_second_change_run21`
+   * - 26
+     - sign-off (second change after freeze, on run 21, with the spread guard, flop places and spacing of commit 8deb373, working build)
+     - -2.534 (slow, extracted)
+     - -901.5 (slow, extracted)
+     - 22.64 (slow, extracted)
+     - +0.049 (fast, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,332,690 (cells and macros, final)
+     - :doc:`eco_second_change_run21`
+   * - 27
+     - sign-off (second change after freeze, on run 21, as run 26 without the spacing, working build)
+     - -2.565 (slow, extracted)
+     - -911.8 (slow, extracted)
+     - 22.25 (slow, extracted)
+     - +0.050 (fast, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,332,619 (cells and macros, final)
+     - :doc:`eco_second_change_run21`

@@ -25,7 +25,7 @@ HOME (5 h 2 min, 18,094 s, on 24 December 2026), rebuilt the base (run 12) from 
 The lock check reads N/A in a checkout that has no locked limits beside it; in this repository
 the copied limits match the lock. `runs/signoff.csv` holds the base's figures, written by `signoff
 run --record` in the clean-checkout run of commit 3c3527d (the release run gave the same figures), and
-those of run 17 for the first revision and run 16 for the second.
+those of run 21 for the first revision and run 26 for the second.
 The table gives the targets of the specification against what was measured for the base, and the
 run that measured it. Runs are listed in `runs/index.rst`; run 12 is recorded in
 `runs/route_fix.rst`, and the release run with both changes in `runs/release_1_0.rst`.
@@ -265,44 +265,80 @@ shows that the committed flow of runs 18 and 19 rebuilds the base and the first 
 clean checkout, crashes of the diode repair included, and gives the same figures; no clean-checkout
 run has yet finished both changes with this flow.
 
+### Runs 23 to 27
+
+Run 21's first change was signed off in full this time, DRC and LVS included. Runs 23 to 27 build
+the second change on it, each in a working build that starts from a copy of run 21's stages: run
+23 with commit 1cdd9b1, and runs 24 to 27 with the three fixes that commit 8deb373 makes in
+`flow/eco/apply.py`. A spread that costs more than 0.5 ns of slow-corner setup is undone. A new
+flop more than 150 um from its leaf's buffer moves next to the buffer of a leaf with room. The
+second change's touched nets are routed at twice the spacing. Runs 24 and 25 were ended after the
+fault that each showed. `runs/eco_second_change_run21.rst` has the causes, the paths and the
+extracted figures.
+
+| Item | First change, run 21 in full | Second change, run 23 | Second change, run 26 (all three fixes) | Second change, run 27 (without the spacing) |
+|---|---|---|---|---|
+| Commit and build | d77be36, working build | 1cdd9b1, working build | 8deb373, working build | 8deb373 with `ECO_ROUTE_SPACING_eco2 = 0`, working build |
+| Verdict | SIGNOFF OPEN, not signed off: 27 passed; open slack, goals | SIGNOFF FAIL, not signed off: 26 passed; failed antenna (its `signoff/pending` row had nothing left under it); open slack, clocks | SIGNOFF OPEN, not signed off: 28 passed; open slack (under its row) | SIGNOFF OPEN, not signed off: 27 passed; open slack, clocks (under their rows) |
+| Cells added (logic, new flops, repair, routed fix), moved, removed | 2,612 (1,958, 80, 574, 0) and 38 diodes; 0; 1,283 | 222 (151, 20, 48, 3) and 11 diodes; 0; 59 | 232 (151, 20, 61, 0) and 17 diodes; 0; 59 | 232 (151, 20, 61, 0) and 4 diodes; 0; 59 |
+| Setup, func, slow / typical / fast (WNS, TNS) | -2.531 ns (TNS -888.2 ns, 1,122) / +1.123 / +2.170 ns | -5.338 ns (TNS -921.3 ns, 1,123) / +0.060 / +2.169 ns | -2.534 ns (TNS -901.5 ns, 1,130) / +1.122 / +2.170 ns | -2.565 ns (TNS -911.8 ns, 1,131) / +1.122 / +2.170 ns |
+| Setup, shift, slow / typical / fast | +22.47 / +25.50 / +27.17 ns | +17.39 / +22.77 / +25.62 ns | +22.64 / +25.59 / +27.20 ns | +22.25 / +25.36 / +27.09 ns |
+| Hold, func and shift, slow / typical / fast | +0.120 / +0.085 / +0.048 ns | +0.118 / +0.084 / +0.049 ns | +0.121 / +0.085 / +0.049 ns | +0.120 / +0.085 / +0.050 ns |
+| Clock slew at the typical corner (limit 150 ps) | passes | 170.15 ps at `registers.status_holding[169]` CLK, 2 pins | passes | 159.43 ps at `ahb_hrdata[17]` CLK, 1 pin |
+| DRC, LVS, antenna, equivalence, bench, mutants | 0 DRC; all pass | 0 DRC; all pass | 0 DRC; all pass | 0 DRC; all pass |
+| State loop at port B, reserve 1.0 ns | -1.329 ns | not run | -1.343 ns | -1.343 ns |
+| Clock insertion and skew, slow / typical / fast | 2.357 / 1.547 / 1.080 ns, skew 0.544 / 0.374 / 0.273 ns: passes | not run | 2.360 / 1.548 / 1.081 ns, skew 0.540 / 0.371 / 0.271 ns: passes | 2.356 / 1.546 / 1.080 ns, skew 0.538 / 0.370 / 0.271 ns: passes |
+| Scan chains and flush, four-state reset, size | 8 chains of 1,392 to 1,395 on clk, 452 on hclk; flush and reset pass; size fails | not run | 8 chains of 1,393 to 1,395 on clk (0.1%), 460 on hclk; flush, reset and size (249 against 300) pass | 8 chains of 1,393 to 1,395 on clk (0.1%), 460 on hclk; flush, reset and size (236 against 300) pass |
+| Run time | sign-off 3,650 s | edits 558 s, antennas 938 s, routed fix 557 s, finish 19 s; sign-off 3,888 s | edits 4,388 s (detailed route 4,238 s), antennas 448 s, routed fix 133 s, finish 15 s; sign-off 3,676 s | edits 585 s, antennas 414 s, routed fix 131 s, finish 15 s; sign-off 3,911 s |
+
+On run 23 the second change cost 2.8 ns of setup, because its spread pulled its cells apart
+around new flops that the legaliser had put up to 236 um from their leaf's buffer. One of those
+flops also broke the clock slew limit. With the flops next to a leaf's buffer, the spread is
+harmless, and the second change now costs the first change's worst path 0.003 ns on run 26
+(0.034 ns on run 27). The slew at
+`ahb_hrdata[17]` CLK, whose cause was not found on run 20, is coupling. New wires of the change
+run beside that hclk net and add 11 to 18 fF to it. With the spacing, run 26 adds 3.5 fF to it and passes every
+clock check, at the cost of 4,238 s of detailed routing against 431 s without it.
+
 ## Open items
 
 The base passes with nothing pending. The misses of both changes after freeze stand in
-`signoff/pending`, a row each with its figure and cause: the first change's as run 21 measured
-it with the committed patch, and the second change's as run 20 measured it on run 18. Beyond
-them:
+`signoff/pending`, a row each with its figure and cause: the first change's as run 21 measured it,
+and the second change's as run 26 measured it. Beyond them:
 
-- Neither change after freeze is signed off. The first change's state loop is now carried by the
+- Neither change after freeze is signed off. The first change's state loop is carried by the
   database's own next-state logic, but still misses by 1.329 ns at the state macros' port B
   against a reserve of 1.0 ns, and its worst register by 2.531 ns, at
-  `address_compare.writeback_line[50]` (run 21). What is left is the owner compare, strings of
-  repair buffers (six wire buffers ahead of the owner compare, and six `buf_2` in a row, each
-  driving only the next, in the placement trial), and the registers whose enable the uncached
-  WRITE changes, which the locator still rebuilds whole. Its cell budget is open too (2,612
-  against 300). The five ways of building it are in `runs/eco_first_change_trials.rst`.
-- No second change has been built on run 21's first change. The committed flow builds it there;
-  runs 19 and 20 built it on run 18.
-- The second change's new hclk flops now sit on leaves of hclk, but `ahb_hrdata[17]` CLK reads
-  153.84 ps against 150 ps on run 20 (145.5 ps on the base), with the cause not found, and one
-  net keeps an antenna ratio of 252.06 after every round of repair (run 20).
+  `address_compare.writeback_line[50]` (run 21). What is left is the owner compare, the 800 um of
+  wire from the base's owner select to it, and the registers whose enable the uncached WRITE
+  changes, which the locator still rebuilds whole. Its cell budget is open too (2,612 against
+  300). The ways of building it that were tried, and a trial that removed strings of repair
+  buffers without a gain, are in `runs/eco_first_change_trials.rst`.
+- The second change carries the first change's misses (run 26: -2.534 ns at the slow corner),
+  and meets its own goal of 300 cells. Its clock slew passes with the spacing, and no antenna net is left (run
+  26). The spacing makes its detailed route ten times slower.
 - No clean-checkout `make signoff` has finished both changes with the current flow. Run 22
   (commit 34b5a6a) signed off the base again and reproduced run 18's first change to its slack
   check, and was then ended. Release 1.0 stays the declared release. Four runs at once exceed
   the machine's 47 GB: a sign-off takes up to 9 GB beside its DRC runs, so sign-offs must not
   overlap with two builds.
-- Runs 20 and 21 were signed off without DRC and LVS, so that they finished in the session after
-  run 21's full sign-off was killed for memory. Run 21's bench and mutants ran on its patched copy
-  before the build, not in its sign-off.
 - The routed fix of a change buffers a net over its slew limit on the free place nearest its
   driver. A driver in a full channel between macros has none within 100 um, as run 17's
-  `_118447_` had none; the stage then lists the net as left. Runs 18 to 21 had no such net.
+  `_118447_` had none; the stage then lists the net as left. Runs 18 to 27 had no such net.
+- Three of the second change's `registers.snapshot_refused` flops lie 210 to 232 um from their hclk
+  leaf's buffer, since the two hclk leaves with room have no free place within 100 um. Their clock
+  pins read 40 ps at the typical corner on run 23.
 - The timing repair on the routed database (`make eco`) is out of the chain. On run 11 it fixed
   the three hold misses that the flow's own timing sees, but made setup -0.258 ns and the tag
   macros' input slew 1.16 ns.
 - The hand-off of the revisions (`make handoff-eco1`, `make handoff-eco2`) is not part of `make
-  signoff`. It was last built for runs 18 and 19, from the working build.
+  signoff`. It was last built for run 21 (`make handoff-eco1`, 8 stages in 527 s) and
+  for run 19 (the second change), from working builds.
 - In a working build the patched copies take the checkout's `signoff/` only when their sources
   change, so a new `signoff/pending` reaches a revision's sign-off there only after that. A clean
   checkout copies it whole. A change to the first change's patch also rebuilds the second
   change's patched copy, and with it every stage of the second change.
+- `make -o eco1 signoff-eco2` in a working build does not keep the first change: the sign-off and
+  the checks run in make's sub-makes, which do not inherit `-o`. Run `make -o eco1 signoff-run-eco2`
+  and each `check-*-eco2` target from the top.
 - The state array has no protection of its own, as the specification's known limits say.
