@@ -248,4 +248,6 @@ path 3 ps at the slow corner.
 The picture shows run 26's second change on run 21: its logic in red, its flops in black and the
 cells of its repair in green, among the SRAM macros.
 
-Not run on runs 23 to 27: the hand-off views of the second change (last built for run 19).
+The hand-off views of run 26 (``make handoff-eco2``: GDS, netlist, LEF, SPEF and Liberty for each
+corner, the standalone SDC of each mode and the pin table) were built from its working build in
+8 stages of 396 s, and those of run 21 (``make handoff-eco1``) in 527 s.

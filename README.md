@@ -332,8 +332,9 @@ and the second change's as run 26 measured it. Beyond them:
   the three hold misses that the flow's own timing sees, but made setup -0.258 ns and the tag
   macros' input slew 1.16 ns.
 - The hand-off of the revisions (`make handoff-eco1`, `make handoff-eco2`) is not part of `make
-  signoff`. It was last built for run 21 (`make handoff-eco1`, 8 stages in 527 s) and
-  for run 19 (the second change), from working builds.
+  signoff`. It was last built for run 21 (`make handoff-eco1`, 8 stages in 527 s) and for
+  run 26 (`make handoff-eco2`, 8 stages in 396 s), from working builds: GDS, netlist, LEF, SPEF
+  and Liberty for each corner, the standalone SDC of each mode and the pin table.
 - In a working build the patched copies take the checkout's `signoff/` only when their sources
   change, so a new `signoff/pending` reaches a revision's sign-off there only after that. A clean
   checkout copies it whole. A change to the first change's patch also rebuilds the second
