@@ -37,14 +37,16 @@ ECO_GLOBAL_DENSITY = 0.95
 # from their leaves, and nothing on runs 26 and 27.
 ECO_SPREAD_LOSS = 0.5
 
-# Touched nets routed at twice the spacing, for the second change: on runs 20,
-# 23 and 27 its wires beside a clock net of the base pushed a clock pin over
-# the slew limit. The detailed route took 4,238 s with it on run 26, and 431 s
-# without it on run 27.
-# The first change reroutes about 2,500 nets and keeps the stock spacing, which
-# no run has tried to widen.
+# Touched nets beside clock wires routed again at twice the spacing, for the
+# second change: on runs 20, 23 and 27 its wires beside clock nets of the base
+# pushed a clock pin over the slew limit. Given to all 484 touched nets before
+# the detailed route (run 26), the rule made that route take 4,238 s instead
+# of 431 s, so only the nets that run ECO_SPACING_RUN um or more on the track
+# next to a clock wire after the first route get it now, and are routed again.
+# The first change reroutes about 2,500 nets and keeps the stock spacing.
 ECO_ROUTE_SPACING_eco1 = 0
 ECO_ROUTE_SPACING_eco2 = 1
+ECO_SPACING_RUN = 1
 
 # Repair of a routed change after its antennas, in ns. A net with a load over
 # ECO_FIX_SLEW, 5% inside the cells' 2.507 ns limit at the slow corner, gets a
@@ -96,7 +98,7 @@ eco1 eco2: %: %-source
 	@BUILD=$(ECO_BUILD)/$@ $(STAGE) apply --after locate --inputs $(BACK_COMMON) flow/eco/apply.py \
 	  --outputs $(ECO_BUILD)/$@/10_detail.odb -- env BACK=$(ECO_BUILD)/$@ ECO_START_ODB=$(ECO_START_$@) \
 	  ECO_EDITS=$(ECO_BUILD)/$@/edits.json ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_GLOBAL_PLACE=$(ECO_GLOBAL_PLACE) \
-	  ECO_GLOBAL_DENSITY=$(ECO_GLOBAL_DENSITY) ECO_SPREAD_LOSS=$(ECO_SPREAD_LOSS) ECO_ROUTE_SPACING=$(ECO_ROUTE_SPACING_$@) \
+	  ECO_GLOBAL_DENSITY=$(ECO_GLOBAL_DENSITY) ECO_SPREAD_LOSS=$(ECO_SPREAD_LOSS) ECO_ROUTE_SPACING=$(ECO_ROUTE_SPACING_$@) ECO_SPACING_RUN=$(ECO_SPACING_RUN) \
 	  $(ECO_OPENROAD_PYTHON) flow/eco/apply.py
 	@BUILD=$(ECO_BUILD)/$@ $(STAGE) antenna --after apply --inputs $(BACK_COMMON) flow/eco/antenna.tcl flow/eco/diodes.tcl \
 	  --outputs $(ECO_BUILD)/$@/10_route.odb -- sh -c '\
