@@ -95,11 +95,13 @@ eco1 eco2: %: %-source
 	    --synth $(ECO_BUILD)/$@/synth.json --generic-old $(ECO_BUILD)/$@/generic_before.json \
 	    --generic-new $(ECO_BUILD)/$@/generic_after.json --prefix $@ --work $(ECO_BUILD)/$@/proofs \
 	    --edits $(ECO_BUILD)/$@/edits.json'
-	@BUILD=$(ECO_BUILD)/$@ $(STAGE) apply --after locate --inputs $(BACK_COMMON) flow/eco/apply.py \
-	  --outputs $(ECO_BUILD)/$@/10_detail.odb -- env BACK=$(ECO_BUILD)/$@ ECO_START_ODB=$(ECO_START_$@) \
-	  ECO_EDITS=$(ECO_BUILD)/$@/edits.json ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_GLOBAL_PLACE=$(ECO_GLOBAL_PLACE) \
-	  ECO_GLOBAL_DENSITY=$(ECO_GLOBAL_DENSITY) ECO_SPREAD_LOSS=$(ECO_SPREAD_LOSS) ECO_ROUTE_SPACING=$(ECO_ROUTE_SPACING_$@) ECO_SPACING_RUN=$(ECO_SPACING_RUN) \
-	  $(ECO_OPENROAD_PYTHON) flow/eco/apply.py
+	@BUILD=$(ECO_BUILD)/$@ $(STAGE) apply --after locate --inputs $(BACK_COMMON) flow/eco/apply.py flow/eco/spacing.py \
+	  --outputs $(ECO_BUILD)/$@/10_detail.odb -- sh -c '\
+	  env BACK=$(ECO_BUILD)/$@ ECO_START_ODB=$(ECO_START_$@) ECO_EDITS=$(ECO_BUILD)/$@/edits.json \
+	    ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_GLOBAL_PLACE=$(ECO_GLOBAL_PLACE) ECO_GLOBAL_DENSITY=$(ECO_GLOBAL_DENSITY) \
+	    ECO_SPREAD_LOSS=$(ECO_SPREAD_LOSS) $(ECO_OPENROAD_PYTHON) flow/eco/apply.py && \
+	  env BACK=$(ECO_BUILD)/$@ ECO_ROUTE_SPACING=$(ECO_ROUTE_SPACING_$@) ECO_SPACING_RUN=$(ECO_SPACING_RUN) \
+	    $(ECO_OPENROAD_PYTHON) flow/eco/spacing.py'
 	@BUILD=$(ECO_BUILD)/$@ $(STAGE) antenna --after apply --inputs $(BACK_COMMON) flow/eco/antenna.tcl flow/eco/diodes.tcl \
 	  --outputs $(ECO_BUILD)/$@/10_route.odb -- sh -c '\
 	  BACK=$(ECO_BUILD)/$@ $(ECO_OPENROAD) flow/eco/antenna.tcl || \

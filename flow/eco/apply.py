@@ -880,125 +880,14 @@ step(f"global route of {destroyed} touched nets")
 
 route_options = (f"-output_drc {reports}/eco_drc.rpt -or_seed $::env(ROUTE_SEED) "
                  f"-droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1")
+tcl(f"detailed_route {route_options}")
 drc_report = os.path.join(reports, "eco_drc.rpt")
-
-
-def detailed_route(label):
-    tcl(f"detailed_route {route_options}")
-    if not os.path.exists(drc_report):
-        raise SystemExit(f"the router wrote no {drc_report}")
-    count = sum(1 for line in open(drc_report) if line.startswith("violation type"))
-    step(f"{label}, {count} violations left")
-    return count
-
-
-# Path segments of a net's wire, as (layer, x0, y0, x1, y1)
-def wire_segments(net):
-    wire = net.getWire()
-    segments = []
-    if wire is None:
-        return segments
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    layer = None
-    previous = None
-    while True:
-        opcode = decoder.next()
-        if opcode == odb.dbWireDecoder.END_DECODE:
-            break
-        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
-            layer = decoder.getLayer()
-            previous = None
-        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            point = decoder.getPoint()
-            if previous is not None and layer is not None and (point[0] == previous[0]) != (point[1] == previous[1]):
-                segments.append((layer.getName(), previous[0], previous[1], point[0], point[1]))
-            previous = point
-        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
-            via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
-            if layer is not None:
-                layer = via.getTopLayer() if layer.getName() == via.getBottomLayer().getName() else via.getBottomLayer()
-    return segments
-
-
-# Length of each touched signal net that runs on the track next to a clock wire
-pitches = {layer.getName(): layer.getPitch() for layer in db.getTech().getLayers()
-           if layer.getType() == "ROUTING"}
-
-
-def clock_neighbours(names):
-    tracks = {}
-    for net in block.getNets():
-        if net.getSigType() != "CLOCK" and net.getName() not in clock_nets:
-            continue
-        for layer, x0, y0, x1, y1 in wire_segments(net):
-            if y0 == y1:
-                tracks.setdefault((layer, "h"), []).append((y0, min(x0, x1), max(x0, x1)))
-            else:
-                tracks.setdefault((layer, "v"), []).append((x0, min(y0, y1), max(y0, y1)))
-    for segments in tracks.values():
-        segments.sort()
-    starts = {key: [segment[0] for segment in segments] for key, segments in tracks.items()}
-    lengths = {}
-    for name in sorted(names):
-        net = block.findNet(name)
-        if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK") or name in clock_nets:
-            continue
-        length = 0
-        for layer, x0, y0, x1, y1 in wire_segments(net):
-            if y0 == y1:
-                key, track, low, high = (layer, "h"), y0, min(x0, x1), max(x0, x1)
-            else:
-                key, track, low, high = (layer, "v"), x0, min(y0, y1), max(y0, y1)
-            if key not in tracks:
-                continue
-            first = bisect.bisect_left(starts[key], track - 1.5 * pitches[layer])
-            last = bisect.bisect_right(starts[key], track + 1.5 * pitches[layer])
-            for other, begin, end in tracks[key][first:last]:
-                if other != track:
-                    length += max(0, min(high, end) - max(low, begin))
-        if length:
-            lengths[name] = length / block.getDbUnitsPerMicron()
-    return lengths
-
-
-violations = detailed_route("detailed route")
-
-# A clock pin of the base can sit close to the slew limit: ahb_hrdata[17] CLK
-# reads 145.5 ps against 150 ps at the typical corner, and on runs 20, 23 and
-# 27 the second change's wires beside clock nets added 11 to 18 fF to them.
-# Where ECO_ROUTE_SPACING is 1, every touched net that runs beside a clock wire
-# for ECO_SPACING_RUN um or more is routed again at twice the spacing. The rule
-# is given after global routing and taken off after detailed routing, because
-# the global router stopped on it with GRT-0183 (heap underflow) in a crowded
-# place. Given to all 484 touched nets before the first detailed route (run
-# 26), it made that route take 4,238 s instead of 431 s.
-spaced = []
-beside_clocks = clock_neighbours(touched)
-spacing = {"run_um": float(os.environ.get("ECO_SPACING_RUN", "1")),
-           "nets_beside_clocks": len(beside_clocks),
-           "length_beside_clocks_um": round(sum(beside_clocks.values()), 1)}
-step(f"{len(beside_clocks)} touched nets run {spacing['length_beside_clocks_um']} um beside clock wires")
-if os.environ.get("ECO_ROUTE_SPACING") == "1":
-    tcl("create_ndr -name eco_spacing -spacing {*2}")
-    rule = block.findNonDefaultRule("eco_spacing")
-    for name, length in sorted(beside_clocks.items()):
-        if length < spacing["run_um"]:
-            continue
-        net = block.findNet(name)
-        net.setNonDefaultRule(rule)
-        if net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
-        spaced.append(net)
-    step(f"{len(spaced)} touched nets to be routed again at twice the spacing")
-    if spaced:
-        violations = detailed_route("detailed route of the spaced nets")
-    left = clock_neighbours(touched)
-    spacing["nets_beside_clocks_after"] = len(left)
-    spacing["length_beside_clocks_after_um"] = round(sum(left.values()), 1)
-    step(f"{len(left)} touched nets run {spacing['length_beside_clocks_after_um']} um beside clock wires")
-    for net in spaced:
-        net.setNonDefaultRule(None)
+if not os.path.exists(drc_report):
+    raise SystemExit(f"the router wrote no {drc_report}")
+violations = sum(1 for line in open(drc_report) if line.startswith("violation type"))
+step(f"detailed route, {violations} violations left")
+with open(os.path.join(back, "touched_nets.json"), "w") as handle:
+    json.dump(sorted(touched), handle)
 
 # Diodes and fill follow in a session of their own, because repair_antennas
 # crashed here on a database whose cells this session had removed.
@@ -1020,8 +909,6 @@ summary = {
     "cells_removed": removed,
     "cell_limit": limit,
     "nets_rerouted": destroyed,
-    "nets_spaced": len(spaced),
-    "spacing": spacing,
     "router_violations": violations,
     "scan": chain_report,
     "chains": {port: len(members) for port, members in chains.items()},
