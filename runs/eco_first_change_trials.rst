@@ -215,6 +215,44 @@ holds no string of setup-repair buffers. Its 0.83 ns of wire buffers (``load_sle
 spread put beside its loads in the candidate mask (x = 880 and 965 um), on the way to the bypass
 registers at x = 1,092 um. The places are those of run 21, whose worst path has the same cells.
 
+Rebuilding from the edited database
+-----------------------------------
+
+The 700 points still wrong after the cuts are rebuilt from the synthesis, reading only database
+nets outside the cuts' fan-out, since the old function of those nets no longer holds. Commit
+2463612 adds ``locate.py --reuse-edited``, which simulates the edited database once
+the cuts are in and lets the rebuilt logic read any of its nets proved equal to a net of the
+synthesis, the cuts' fan-out included. Nets between a rebuilt point and the top of its buffer
+chain are left out: the first try read one of them and closed a combinational loop through
+``eco1_cell1265``. For registers whose enable the change alters, the option also tries the RTL's
+own enable multiplexer, fed from the edited database, wherever that costs fewer cells than the
+synthesis's cone.
+
+Both were run on run 21's inputs (run 12's database, commit d77be36's patch), locate only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Locate
+     - Logic cells added
+     - Cells removed
+     - Run time
+   * - Run 21, default
+     - 1,958
+     - 1,273 and 10 diodes
+     - 438 s
+   * - ``--reuse-edited``
+     - 1,945
+     - 1,399 and 38 diodes
+     - 1,001 s
+
+The edited database holds almost none of the functions that the rebuilt cones need. Of the 700
+points, 74 have an enable multiplexer in the RTL that computes what the synthesis does. Built at
+the enable, they would take 16,655 cells against 145 for the synthesis's cones, because their
+enables and data have no net of the same function in the edited database and the RTL's logic
+behind them is built gate by gate. None was split. The option gains 13 cells, so it is not in
+the flow, and the cell goal stays open.
+
 What is left
 ------------
 

@@ -1,4 +1,4 @@
-Changes after freeze: the second change on run 21, runs 23 to 27
+Changes after freeze: the second change on run 21, runs 23 to 28
 ================================================================
 
 Run 21, the first change on run 12 with commit d77be36, had been signed off without DRC and LVS.
@@ -251,3 +251,98 @@ cells of its repair in green, among the SRAM macros.
 The hand-off views of run 26 (``make handoff-eco2``: GDS, netlist, LEF, SPEF and Liberty for each
 corner, the standalone SDC of each mode and the pin table) were built from its working build in
 8 stages of 396 s, and those of run 21 (``make handoff-eco1``) in 527 s.
+
+Run 28: the spacing only beside clock wires
+-------------------------------------------
+
+Run 26's spacing rule cost 4,238 s of detailed routing, because every one of the 484 touched
+nets had to keep twice the spacing from every shape, pins included. Only the wires that run
+beside a clock wire matter for the clock slew, and those are known only once the change is
+routed. Commit ee8c90d routed the change once with the stock spacing, measured each touched
+net's run on the track next to a clock wire from the routed database, and gave the rule to every
+net with 1 um or more before a second ``detailed_route`` in the same session. The first try of
+run 28, with that commit, showed that the second route ignores the rule: the 145 nets with the
+rule were laid again beside the clock wires, 2,718 um of them before and 2,766 um after. The
+router of a session keeps the rules that it read at its first call.
+
+Commit c02c22c moves the second route into ``flow/eco/spacing.py``, a session of its own that
+reads the routed change. Run 28 is ``make eco2`` with that commit on run 21, in a working build:
+
+.. code-block:: text
+
+   158 touched nets run 2718.4 um beside clock wires
+   145 touched nets to be routed again at twice the spacing
+   detailed route, 0 violations left; 49 touched nets run 151.0 um beside clock wires
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 26, rule on every touched net
+     - Run 27, no rule
+     - Run 28, rule beside clock wires
+   * - Nets given the rule
+     - 484
+     - 0
+     - 145
+   * - Edit stage (of which detailed routing)
+     - 4,388 s (4,238 s)
+     - 585 s (431 s)
+     - 1,683 s (560 s, and 972 s for the session of the spacing)
+   * - ``clknet_4_1__leaf_hclk``, typical corner (172.2 fF on run 21)
+     - 175.8 fF
+     - 190.4 fF
+     - 176.5 fF
+   * - Diodes, antenna rounds
+     - 17, 1
+     - 4, 1
+     - 9, 1
+   * - Clocks in sign-off
+     - pass
+     - 159.43 ps at ``ahb_hrdata[17]`` CLK
+     - pass
+   * - Setup, func, slow / typical / fast
+     - -2.534 ns (TNS -901.5 ns, 1,130) / +1.122 / +2.170 ns
+     - -2.565 ns (TNS -911.8 ns, 1,131) / +1.122 / +2.170 ns
+     - -2.545 ns (TNS -906.9 ns, 1,128) / +1.123 / +2.170 ns
+   * - Setup, shift, slow / typical / fast
+     - +22.64 / +25.59 / +27.20 ns
+     - +22.25 / +25.36 / +27.09 ns
+     - +22.51 / +25.51 / +27.15 ns
+   * - Hold, slow / typical / fast
+     - +0.121 / +0.085 / +0.049 ns
+     - +0.120 / +0.085 / +0.050 ns
+     - +0.120 / +0.085 / +0.050 ns
+   * - State loop at port B
+     - -1.343 ns
+     - -1.343 ns
+     - -1.348 ns
+
+The edits, flops and repair are those of runs 26 and 27: 232 cells (151 logic, 20 flops, 61
+repair, 0 in the routed fix) and 9 diodes, 0 moved, 59 removed. The worst path is the first
+change's, from ``state_loop.bypass_2`` to ``address_compare.writeback_line[50]``.
+
+Run 28's sign-off (``make -o eco1 signoff-run-eco2``) was ended by the machine's out-of-memory
+killer while its DRC decks ran beside another sign-off. By then 26 checks had passed, clocks,
+antenna, electrical, equivalence, LVS, bench, coverage, mutants, gate-level simulation and IR
+drop among them, and slack was open under its row. DRC and the cell goal then ran alone
+(``signoff run --only drc,goals``), which is no sign-off:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2889 s
+   SIGNOFF FAIL ucluelet_llc_eco2 (not signed off): 1 passed; failed: goals; not run: lock, design, ...
+
+DRC finds 0 violations. The goals fail in that run only because it measures none of the figures
+that they compare; the cell count is 232 against 300 in ``make check-eco-size-eco2``. Run 28 has
+therefore no verdict of its own: every check but the goals has passed, or is open under its row,
+in one of its two runs.
+
+The project's checks pass for clock insertion and skew (2.357 / 1.546 / 1.080 ns, skew 0.544 /
+0.373 / 0.273 ns), scan (8 chains of 1,393 to 1,395 on clk, 0.1%, 460 on hclk, flush passes),
+the four-state reset and size (232 cells and 9 diodes, 241 against 300). The state loop misses
+its reserve by the first change's margin (-1.348 ns).
+
+Run 28's picture, drawn by ``flow/eco_picture.py`` with the arguments of ``make eco2-picture``, is the
+same file, byte for byte, as run 26's above: the cells lie where run 26 put them, and only the
+routing differs.

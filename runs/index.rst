@@ -290,3 +290,13 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (router and DRC deck)
      - 3,332,619 (cells and macros, final)
      - :doc:`eco_second_change_run21`
+   * - 28
+     - second change after freeze on run 21, twice the spacing only for nets beside clock wires (commit c02c22c, working build); sign-off ended by the out-of-memory killer during DRC after 26 checks passed, DRC run alone
+     - -2.545 (slow, extracted)
+     - -906.9 (slow, extracted)
+     - 22.51 (slow, extracted)
+     - +0.050 (fast, extracted)
+     - 0
+     - 0 (router and DRC deck, DRC run alone)
+     - 3,332,646 (cells and macros, final)
+     - :doc:`eco_second_change_run21`

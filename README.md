@@ -300,11 +300,36 @@ harmless, and the second change now costs the first change's worst path 0.003 ns
 run beside that hclk net and add 11 to 18 fF to it. With the spacing, run 26 adds 3.5 fF to it and passes every
 clock check, at the cost of 4,238 s of detailed routing against 431 s without it.
 
+### Run 28
+
+Run 26's spacing rule kept the clock slew within its limit but cost 4,238 s of detailed routing,
+because all 484 touched nets had to keep twice the spacing from every shape. Commit c02c22c gives
+the rule only where it is needed. The change is routed once with the stock spacing, then
+`flow/eco/spacing.py`, in a session of its own, measures each touched net's run on the track next
+to a clock wire and routes the nets with 1 um or more again at twice the spacing. In the same
+session as the first route (commit ee8c90d), the router ignored the new rule. Run 28 is the
+second change on run 21 with commit c02c22c, in a working build. Its sign-off was ended by the
+machine's out-of-memory killer during DRC, after 26 checks had passed and slack was open under its
+row. DRC then ran alone. `runs/eco_second_change_run21.rst` has the figures.
+
+| Item | Second change, run 26 | Second change, run 28 |
+|---|---|---|
+| Nets given the rule | 484 | 145 of the 158 beside clock wires; 49 nets run 151 um beside them afterwards, against 2,718 um |
+| Edit stage (detailed routing) | 4,388 s (4,238 s) | 1,683 s (560 s, and 972 s for the spacing session) |
+| `clknet_4_1__leaf_hclk` at the typical corner (run 21: 172.2 fF) | 175.8 fF | 176.5 fF |
+| Clocks in sign-off | pass | pass |
+| Cells added (logic, new flops, repair, routed fix), moved, removed | 232 (151, 20, 61, 0) and 17 diodes; 0; 59 | 232 (151, 20, 61, 0) and 9 diodes; 0; 59 |
+| Setup, func, slow / typical / fast (WNS, TNS) | -2.534 ns (TNS -901.5 ns, 1,130) / +1.122 / +2.170 ns | -2.545 ns (TNS -906.9 ns, 1,128) / +1.123 / +2.170 ns |
+| Setup, shift, slow / typical / fast | +22.64 / +25.59 / +27.20 ns | +22.51 / +25.51 / +27.15 ns |
+| Hold, slow / typical / fast | +0.121 / +0.085 / +0.049 ns | +0.120 / +0.085 / +0.050 ns |
+| DRC | 0 | 0 (DRC run alone, 2,889 s) |
+| Project's checks | clock insertion and skew, scan, reset and size pass; state loop -1.343 ns | clock insertion 2.357 / 1.546 / 1.080 ns and skew 0.544 / 0.373 / 0.273 ns, scan, reset and size (241 against 300) pass; state loop -1.348 ns |
+
 ## Open items
 
 The base passes with nothing pending. The misses of both changes after freeze stand in
 `signoff/pending`, a row each with its figure and cause: the first change's as run 21 measured it,
-and the second change's as run 26 measured it. Beyond them:
+and the second change's as run 28 measured it. Beyond them:
 
 - Neither change after freeze is signed off. The first change's state loop is carried by the
   database's own next-state logic, but still misses by 1.329 ns at the state macros' port B
@@ -312,11 +337,14 @@ and the second change's as run 26 measured it. Beyond them:
   `address_compare.writeback_line[50]` (run 21). What is left is the owner compare, the 800 um of
   wire from the base's owner select to it, and the registers whose enable the uncached WRITE
   changes, which the locator still rebuilds whole. Its cell budget is open too (2,612 against
-  300). The ways of building it that were tried, and a trial that removed strings of repair
-  buffers without a gain, are in `runs/eco_first_change_trials.rst`.
-- The second change carries the first change's misses (run 26: -2.534 ns at the slow corner),
-  and meets its own goal of 300 cells. Its clock slew passes with the spacing, and no antenna net is left (run
-  26). The spacing makes its detailed route ten times slower.
+  300). The ways of building it that were tried are in `runs/eco_first_change_trials.rst`, with
+  two trials that gained nothing: removing strings of repair buffers, and rebuilding the points
+  left after the cuts from the edited database (`locate.py --reuse-edited`, 1,945 logic cells
+  against 1,958).
+- The second change carries the first change's misses (run 28: -2.545 ns at the slow corner),
+  and meets its own goal of 300 cells. Its clock slew passes with the spacing, and no antenna net
+  is left (runs 26 and 28). With the spacing only beside clock wires, its two detailed routes take
+  1,532 s against 431 s for one route without it (run 28).
 - No clean-checkout `make signoff` has finished both changes with the current flow. Run 22
   (commit 34b5a6a) signed off the base again and reproduced run 18's first change to its slack
   check, and was then ended. Release 1.0 stays the declared release. Four runs at once exceed
