@@ -262,8 +262,9 @@ routed. Commit ee8c90d routed the change once with the stock spacing, measured e
 net's run on the track next to a clock wire from the routed database, and gave the rule to every
 net with 1 um or more before a second ``detailed_route`` in the same session. The first try of
 run 28, with that commit, showed that the second route ignores the rule: the 145 nets with the
-rule were laid again beside the clock wires, 2,718 um of them before and 2,766 um after. The
-router of a session keeps the rules that it read at its first call.
+rule were laid again beside the clock wires, 2,718 um of them before and 2,766 um after, as if the
+router of a session kept the rules that it read at its first call. A session of its own reads
+the rule, as the figures below show.
 
 Commit c02c22c moves the second route into ``flow/eco/spacing.py``, a session of its own that
 reads the routed change. Run 28 is ``make eco2`` with that commit on run 21, in a working build:
@@ -346,3 +347,7 @@ its reserve by the first change's margin (-1.348 ns).
 Run 28's picture, drawn by ``flow/eco_picture.py`` with the arguments of ``make eco2-picture``, is the
 same file, byte for byte, as run 26's above: the cells lie where run 26 put them, and only the
 routing differs.
+
+Run 28's hand-off views (``make handoff-eco2``: GDS, netlist, LEF, SPEF and Liberty for each corner,
+the standalone SDC of each mode and the pin table) were built from its working build in 8 stages
+of 497 s.

@@ -300,3 +300,13 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (router and DRC deck, DRC run alone)
      - 3,332,646 (cells and macros, final)
      - :doc:`eco_second_change_run21`
+   * - 29
+     - release run: ``make signoff`` from a clean checkout of commit ee8c90d; base SIGNOFF PASS (run 12's figures), first change SIGNOFF OPEN (run 21's figures), second change SIGNOFF FAIL on clocks (163.96 ps at ``ahb_hrdata[17]`` CLK), slack open; figures of the second change
+     - -2.554 (slow, extracted)
+     - -910.0 (slow, extracted)
+     - 22.27 (slow, extracted)
+     - +0.050 (fast, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,332,619 (cells and macros, final, second change)
+     - :doc:`clean_checkout_run29`

@@ -102,9 +102,9 @@ print(f"{len(beside)} touched nets run {spacing['length_beside_clocks_um']} um b
 
 # The rule is given after global routing and taken off after detailed routing,
 # because the global router stopped on it with GRT-0183 (heap underflow) in a
-# crowded place, and later stages route globally again. The router of the
-# session that routed the change keeps the rules it read first, so the nets
-# are routed again in this session of their own.
+# crowded place, and later stages route globally again. A second
+# detailed_route in the session that routed the change ignored the rule on run
+# 28, so the nets are routed again in this session of their own.
 spaced = sorted(name for name, length in beside.items() if length >= run_um)
 if os.environ.get("ECO_ROUTE_SPACING") == "1" and spaced:
     tcl("source flow/common.tcl")

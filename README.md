@@ -12,15 +12,18 @@ flat in IHP SG13G2 with 14 SRAM macros.
 
 ## Release 1.0
 
-Release 1.0 is commit ae662ab. `make signoff` ran on a clean clone of that commit with an empty
-HOME (5 h 2 min, 18,094 s, on 24 December 2026), rebuilt the base (run 12) from the RTL, built both changes after freeze on it
-(runs 13 and 14), and signed off each level. The verdict per level:
+Release 1.0 is commit ee8c90d. `make signoff` ran on a clean clone of that commit with an empty
+HOME (run 29, 4 h 5 min, 14,680 s, on 26 December 2026), rebuilt the base from the RTL, built both
+changes after freeze on it, and signed off each level. The base and the first change came out
+equal to runs 12 and 21. This declaration replaces the first one, at commit ae662ab (runs 12 to
+14, `runs/release_1_0.rst`), whose two changes failed six and five sign-off checks. The verdict
+per level:
 
 | Level | Verdict |
 |---|---|
-| Base, run 12 | SIGNOFF PASS: 28 checks passed, `signoff/pending` empty; the project's checks that it runs passed (clock insertion and skew, state loop's reserve, scan flush, four-state reset, size) |
-| First change after freeze (occupancy eviction), run 13 | not signed off. SIGNOFF FAIL: 24 passed; failed antenna (2 nets), slack (func setup -7.747 ns at slow, hold -0.201 ns), clocks (slew 435 ps), electrical (16 slews, 129 unbuffered ports), goals (3,197 cells added against 300) and record (no row of its own in `runs/signoff.csv`). The project's checks: scan flush and four-state reset pass; state loop -7.747 ns, slow-corner skew 0.887 ns and size fail |
-| Second change after freeze (quota-refusal flags), run 14, on the first | not signed off. SIGNOFF FAIL: 25 passed; failed slack (func setup -7.804 ns at slow, hold -0.202 ns), clocks (slew 435 ps), electrical (19 slews, 134 unbuffered ports), goals (331 cells against 300) and record (no row of its own). The project's checks: four-state reset passes, scan flush passes; state loop -7.804 ns, slow-corner skew 0.885 ns and size (355 with diodes) fail |
+| Base (run 12's figures) | SIGNOFF PASS: 28 checks passed, `signoff/pending` empty; the project's checks that it runs passed (clock insertion and skew, state loop's reserve at +1.787 ns, scan flush, four-state reset, size) |
+| First change after freeze (occupancy eviction; run 21's figures) | not signed off. SIGNOFF OPEN: 27 passed; open slack (func setup -2.531 ns at the slow corner, TNS -888.2 ns) and goals (2,612 cells added against 300), each under its row of `signoff/pending`. The project's checks: clock insertion and skew, scan flush and four-state reset pass; state loop -1.329 ns and size (2,650 with diodes) fail |
+| Second change after freeze (quota-refusal flags), on the first | not signed off. SIGNOFF FAIL: 27 passed; failed clocks (163.96 ps at `ahb_hrdata[17]` CLK at the typical corner, against 150 ps); open slack (-2.554 ns at the slow corner). The project's checks: clock insertion and skew, scan flush, four-state reset and size (236 against 300) pass; state loop -1.342 ns fails. Commit c02c22c mends the clock miss (run 28, working build), and no clean-checkout run has that commit yet |
 
 The lock check reads N/A in a checkout that has no locked limits beside it; in this repository
 the copied limits match the lock. `runs/signoff.csv` holds the base's figures, written by `signoff
@@ -28,7 +31,8 @@ run --record` in the clean-checkout run of commit 3c3527d (the release run gave 
 those of run 21 for the first revision and run 26 for the second.
 The table gives the targets of the specification against what was measured for the base, and the
 run that measured it. Runs are listed in `runs/index.rst`; run 12 is recorded in
-`runs/route_fix.rst`, and the release run with both changes in `runs/release_1_0.rst`.
+`runs/route_fix.rst`, the release run in `runs/clean_checkout_run29.rst`, and the run of the
+first declaration in `runs/release_1_0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -112,10 +116,10 @@ database and apply it there, and `signoff/ucluelet_llc_eco1.toml` and `signoff/u
 sign off each revision against the same limits, with a `[frozen]` table and a goal of at most 300
 cells added or moved.
 
-Both changes were built and signed off in the release 1.0 run (commit ae662ab, clean checkout),
-the first on run 12's routed database and the second on the first's. Neither revision is signed
+Both changes were first built and signed off in the clean-checkout run of commit ae662ab, the
+first on run 12's routed database and the second on the first's. Neither revision was signed
 off. The figures below are that run's; `runs/release_1_0.rst` has the worst paths, the pictures and
-the causes.
+the causes. The sections that follow give the runs since, up to the release run (run 29).
 
 | Item | First change, run 13 | Second change on the first, run 14 |
 |---|---|---|
@@ -155,7 +159,7 @@ s, on 25 December 2026). It rebuilt the base, which signed off again (SIGNOFF PA
 same figures as release 1.0), and both changes on it as runs 15 and 16. That commit places a new
 flop near a clock leaf with room, joins it to its scan chain beside a flop of its own leaf, lets
 new logic read an input port through its buffer, and records each revision's figures. Release 1.0
-stays the declared release. Run 17 is the first change alone again, from the working build, with
+stayed at commit ae662ab then. Run 17 is the first change alone again, from the working build, with
 its gated flops placed next to their clock gate. `runs/eco_new_flops.rst` has the causes and the
 worst paths.
 
@@ -345,11 +349,11 @@ and the second change's as run 28 measured it. Beyond them:
   and meets its own goal of 300 cells. Its clock slew passes with the spacing, and no antenna net
   is left (runs 26 and 28). With the spacing only beside clock wires, its two detailed routes take
   1,532 s against 431 s for one route without it (run 28).
-- No clean-checkout `make signoff` has finished both changes with the current flow. Run 22
-  (commit 34b5a6a) signed off the base again and reproduced run 18's first change to its slack
-  check, and was then ended. Release 1.0 stays the declared release. Four runs at once exceed
-  the machine's 47 GB: a sign-off takes up to 9 GB beside its DRC runs, so sign-offs must not
-  overlap with two builds.
+- Run 29 (commit ee8c90d) is the release run, and the second change's clock miss in it is mended
+  by commit c02c22c, which no clean-checkout `make signoff` has run yet. Such a run takes about 4
+  h on this machine. Four runs at once exceed the machine's 47 GB: a sign-off takes up to 10 GB
+  beside its DRC runs. Run 28's sign-off, beside run 29's, was ended by the out-of-memory killer
+  during DRC, which then ran alone.
 - The routed fix of a change buffers a net over its slew limit on the free place nearest its
   driver. A driver in a full channel between macros has none within 100 um, as run 17's
   `_118447_` had none; the stage then lists the net as left. Runs 18 to 27 had no such net.
@@ -361,7 +365,7 @@ and the second change's as run 28 measured it. Beyond them:
   macros' input slew 1.16 ns.
 - The hand-off of the revisions (`make handoff-eco1`, `make handoff-eco2`) is not part of `make
   signoff`. It was last built for run 21 (`make handoff-eco1`, 8 stages in 527 s) and for
-  run 26 (`make handoff-eco2`, 8 stages in 396 s), from working builds: GDS, netlist, LEF, SPEF
+  run 28 (`make handoff-eco2`, 8 stages in 497 s), from working builds: GDS, netlist, LEF, SPEF
   and Liberty for each corner, the standalone SDC of each mode and the pin table.
 - In a working build the patched copies take the checkout's `signoff/` only when their sources
   change, so a new `signoff/pending` reaches a revision's sign-off there only after that. A clean
