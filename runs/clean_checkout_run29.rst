@@ -93,3 +93,7 @@ Base: synth 65 s, floorplan 4, pins 2, grid 9, place 131, scan 48, repair 445, d
 1,313, antennas 1,077 (2 rounds), fix 164, finish 20, views 69 to 76 s. Second change: synth 54
 s, locate 163, edits 1,467, antennas 462 (1 round), fix 154, finish 18. The first change's
 sign-off overlapped the second change's build, and the second change's sign-off came last.
+
+After the run, ``make handoff``, ``make handoff-eco1`` and ``make handoff-eco2`` in the same
+build wrote the hand-off views of the three levels (GDS, netlist, LEF, SPEF and Liberty for each
+corner, the standalone SDC of each mode and the pin table), in 8 stages of 386, 435 and 412 s.

@@ -363,10 +363,11 @@ and the second change's as run 28 measured it. Beyond them:
 - The timing repair on the routed database (`make eco`) is out of the chain. On run 11 it fixed
   the three hold misses that the flow's own timing sees, but made setup -0.258 ns and the tag
   macros' input slew 1.16 ns.
-- The hand-off of the revisions (`make handoff-eco1`, `make handoff-eco2`) is not part of `make
-  signoff`. It was last built for run 21 (`make handoff-eco1`, 8 stages in 527 s) and for
-  run 28 (`make handoff-eco2`, 8 stages in 497 s), from working builds: GDS, netlist, LEF, SPEF
-  and Liberty for each corner, the standalone SDC of each mode and the pin table.
+- The hand-off (`make handoff`, `make handoff-eco1`, `make handoff-eco2`) is not part of `make
+  signoff`. It was built for the three levels of run 29 from that run's clean-checkout build after
+  its sign-off (8 stages each, 386, 435 and 412 s), and for run 28's second change from its
+  working build (497 s): GDS, netlist, LEF, SPEF and Liberty for each corner, the standalone SDC of
+  each mode and the pin table.
 - In a working build the patched copies take the checkout's `signoff/` only when their sources
   change, so a new `signoff/pending` reaches a revision's sign-off there only after that. A clean
   checkout copies it whole. A change to the first change's patch also rebuilds the second
