@@ -119,7 +119,8 @@ cells added or moved.
 Both changes were first built and signed off in the clean-checkout run of commit ae662ab, the
 first on run 12's routed database and the second on the first's. Neither revision was signed
 off. The figures below are that run's; `runs/release_1_0.rst` has the worst paths, the pictures and
-the causes. The sections that follow give the runs since, up to the release run (run 29).
+the causes. The sections that follow give the runs since, and the release section above gives
+run 29.
 
 | Item | First change, run 13 | Second change on the first, run 14 |
 |---|---|---|
