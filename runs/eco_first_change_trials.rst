@@ -253,6 +253,18 @@ enables and data have no net of the same function in the edited database and the
 behind them is built gate by gate. None was split. The option gains 13 cells, so it is not in
 the flow, and the cell goal stays open.
 
+A tighter delay target for the change's synthesis
+-------------------------------------------------
+
+The change's cones come from a synthesis of the patched RTL with the base's settings, among them
+ABC's delay target of 8,333 ps (``ABC_PERIOD_PS``). Synthesized again with a target of 4,000 ps
+(commit 10af505, run 29's base database and edit inputs), the netlist was the same file, byte
+for byte. ABC's own timing after mapping (``stime``) reads 909,408 ps with the Liberty's largest
+wire load, ``100k``, which it takes for a netlist of this size, so neither target is met in
+ABC's own view, and the target does not change the mapping. The trial went no further. The same commit's
+``make eco1-trial`` on run 29's inputs gave the figures of trial ``base2`` again: -2.306 ns at the slow
+corner on the legalised placement and -0.96 ns in the state loop.
+
 What is left
 ------------
 
