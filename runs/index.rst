@@ -310,3 +310,13 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (router and DRC deck)
      - 3,332,619 (cells and macros, final, second change)
      - :doc:`clean_checkout_run29`
+   * - 30
+     - release run: ``make signoff`` from a clean checkout of commit 10af505; base SIGNOFF PASS (run 12's figures), first change SIGNOFF OPEN (run 21's figures), second change SIGNOFF OPEN on slack alone, clocks passing (run 28's figures); figures of the second change
+     - -2.545 (slow, extracted)
+     - -906.9 (slow, extracted)
+     - 22.51 (slow, extracted)
+     - +0.050 (fast, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,332,646 (cells and macros, final, second change)
+     - :doc:`clean_checkout_run30`

@@ -12,18 +12,19 @@ flat in IHP SG13G2 with 14 SRAM macros.
 
 ## Release 1.0
 
-Release 1.0 is commit ee8c90d. `make signoff` ran on a clean clone of that commit with an empty
-HOME (run 29, 4 h 5 min, 14,680 s, on 26 December 2026), rebuilt the base from the RTL, built both
-changes after freeze on it, and signed off each level. The base and the first change came out
-equal to runs 12 and 21. This declaration replaces the first one, at commit ae662ab (runs 12 to
-14, `runs/release_1_0.rst`), whose two changes failed six and five sign-off checks. The verdict
-per level:
+Release 1.0 is commit 10af505. `make signoff` ran on a clean clone of that commit with an empty
+HOME (run 30, 4 h 16 min, 15,385 s, on 26 December 2026), rebuilt the base from the RTL, built both
+changes after freeze on it, and signed off each level. The base, the first change and the second
+change came out equal to runs 12, 21 and 28. This declaration replaces the two before it: at
+commit ae662ab (runs 12 to 14, `runs/release_1_0.rst`), whose two changes failed six and five
+sign-off checks, and at commit ee8c90d (run 29, `runs/clean_checkout_run29.rst`), whose second
+change failed the clock slew check. The verdict per level:
 
 | Level | Verdict |
 |---|---|
 | Base (run 12's figures) | SIGNOFF PASS: 28 checks passed, `signoff/pending` empty; the project's checks that it runs passed (clock insertion and skew, state loop's reserve at +1.787 ns, scan flush, four-state reset, size) |
 | First change after freeze (occupancy eviction; run 21's figures) | not signed off. SIGNOFF OPEN: 27 passed; open slack (func setup -2.531 ns at the slow corner, TNS -888.2 ns) and goals (2,612 cells added against 300), each under its row of `signoff/pending`. The project's checks: clock insertion and skew, scan flush and four-state reset pass; state loop -1.329 ns and size (2,650 with diodes) fail |
-| Second change after freeze (quota-refusal flags), on the first | not signed off. SIGNOFF FAIL: 27 passed; failed clocks (163.96 ps at `ahb_hrdata[17]` CLK at the typical corner, against 150 ps); open slack (-2.554 ns at the slow corner). The project's checks: clock insertion and skew, scan flush, four-state reset and size (236 against 300) pass; state loop -1.342 ns fails. Commit c02c22c mends the clock miss (run 28, working build), and no clean-checkout run has that commit yet |
+| Second change after freeze (quota-refusal flags), on the first (run 28's figures) | not signed off. SIGNOFF OPEN: 28 passed, clocks among them; open slack (func setup -2.545 ns at the slow corner, TNS -906.9 ns, the first change's worst path), under its row of `signoff/pending`. The project's checks: clock insertion and skew, scan flush, four-state reset and size (241 with diodes, against 300) pass; state loop -1.348 ns fails |
 
 The lock check reads N/A in a checkout that has no locked limits beside it; in this repository
 the copied limits match the lock. `runs/signoff.csv` holds the base's figures, written by `signoff
@@ -31,8 +32,8 @@ run --record` in the clean-checkout run of commit 3c3527d (the release run gave 
 those of run 21 for the first revision and run 26 for the second.
 The table gives the targets of the specification against what was measured for the base, and the
 run that measured it. Runs are listed in `runs/index.rst`; run 12 is recorded in
-`runs/route_fix.rst`, the release run in `runs/clean_checkout_run29.rst`, and the run of the
-first declaration in `runs/release_1_0.rst`.
+`runs/route_fix.rst`, the release run in `runs/clean_checkout_run30.rst`, and the runs of the
+earlier declarations in `runs/clean_checkout_run29.rst` and `runs/release_1_0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -120,7 +121,7 @@ Both changes were first built and signed off in the clean-checkout run of commit
 first on run 12's routed database and the second on the first's. Neither revision was signed
 off. The figures below are that run's; `runs/release_1_0.rst` has the worst paths, the pictures and
 the causes. The sections that follow give the runs since, and the release section above gives
-run 29.
+run 30.
 
 | Item | First change, run 13 | Second change on the first, run 14 |
 |---|---|---|
@@ -330,6 +331,14 @@ row. DRC then ran alone. `runs/eco_second_change_run21.rst` has the figures.
 | DRC | 0 | 0 (DRC run alone, 2,889 s) |
 | Project's checks | clock insertion and skew, scan, reset and size pass; state loop -1.343 ns | clock insertion 2.357 / 1.546 / 1.080 ns and skew 0.544 / 0.373 / 0.273 ns, scan, reset and size (241 against 300) pass; state loop -1.348 ns |
 
+### Run 30
+
+Run 30 is `make signoff` on a clean clone of commit 10af505, which carries commit c02c22c. It
+rebuilt the base, the first change and the second change with the figures of runs 12, 21 and 28,
+and the second change passed the clock checks in a complete sign-off: SIGNOFF OPEN, 28 passed,
+open slack alone. It is the release run; `runs/clean_checkout_run30.rst` has its figures and run
+times.
+
 ## Open items
 
 The base passes with nothing pending. The misses of both changes after freeze stand in
@@ -346,15 +355,15 @@ and the second change's as run 28 measured it. Beyond them:
   two trials that gained nothing: removing strings of repair buffers, and rebuilding the points
   left after the cuts from the edited database (`locate.py --reuse-edited`, 1,945 logic cells
   against 1,958).
-- The second change carries the first change's misses (run 28: -2.545 ns at the slow corner),
+- The second change carries the first change's misses (runs 28 and 30: -2.545 ns at the slow corner),
   and meets its own goal of 300 cells. Its clock slew passes with the spacing, and no antenna net
   is left (runs 26 and 28). With the spacing only beside clock wires, its two detailed routes take
   1,532 s against 431 s for one route without it (run 28).
-- Run 29 (commit ee8c90d) is the release run, and the second change's clock miss in it is mended
-  by commit c02c22c, which no clean-checkout `make signoff` has run yet. Such a run takes about 4
-  h on this machine. Four runs at once exceed the machine's 47 GB: a sign-off takes up to 10 GB
-  beside its DRC runs. Run 28's sign-off, beside run 29's, was ended by the out-of-memory killer
-  during DRC, which then ran alone.
+- Run 30 (commit 10af505) is the release run, and the first to sign off the second change
+  whole: run 28's sign-off of the same revision was ended during DRC. Such a run takes about 4 h
+  15 min on this machine. Four runs at once exceed the machine's 47 GB: a sign-off takes up to
+  10.7 GB beside its DRC runs. Run 28's sign-off, beside run 29's, was ended by the out-of-memory
+  killer during DRC, which then ran alone.
 - The routed fix of a change buffers a net over its slew limit on the free place nearest its
   driver. A driver in a full channel between macros has none within 100 um, as run 17's
   `_118447_` had none; the stage then lists the net as left. Runs 18 to 27 had no such net.
@@ -365,10 +374,11 @@ and the second change's as run 28 measured it. Beyond them:
   the three hold misses that the flow's own timing sees, but made setup -0.258 ns and the tag
   macros' input slew 1.16 ns.
 - The hand-off (`make handoff`, `make handoff-eco1`, `make handoff-eco2`) is not part of `make
-  signoff`. It was built for the three levels of run 29 from that run's clean-checkout build after
-  its sign-off (8 stages each, 386, 435 and 412 s), and for run 28's second change from its
-  working build (497 s): GDS, netlist, LEF, SPEF and Liberty for each corner, the standalone SDC of
-  each mode and the pin table.
+  signoff`. It was built for the three levels of run 30 from that run's clean-checkout build after
+  its sign-off (8 stages each; the three at once took 406, 417 and 423 s), as for run 29 (386,
+  435 and 412 s, one after another) and for run 28's second change in its working build (497 s):
+  GDS, netlist, LEF, SPEF and Liberty for each corner, the standalone SDC of each mode and the
+  pin table.
 - In a working build the patched copies take the checkout's `signoff/` only when their sources
   change, so a new `signoff/pending` reaches a revision's sign-off there only after that. A clean
   checkout copies it whole. A change to the first change's patch also rebuilds the second
