@@ -359,8 +359,8 @@ and the second change's as run 28 measured it. Beyond them:
   and meets its own goal of 300 cells. Its clock slew passes with the spacing, and no antenna net
   is left (runs 26 and 28). With the spacing only beside clock wires, its two detailed routes take
   1,532 s against 431 s for one route without it (run 28).
-- Run 30 (commit 10af505) is the release run, and the first to sign off the second change
-  whole: run 28's sign-off of the same revision was ended during DRC. Such a run takes about 4 h
+- Run 30 (commit 10af505) is the release run, and the first whose sign-off of the second change
+  with the spacing ran to its verdict: run 28's sign-off of the same revision was ended during DRC. Such a run takes about 4 h
   15 min on this machine. Four runs at once exceed the machine's 47 GB: a sign-off takes up to
   10.7 GB beside its DRC runs. Run 28's sign-off, beside run 29's, was ended by the out-of-memory
   killer during DRC, which then ran alone.
