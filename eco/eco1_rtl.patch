@@ -492,17 +492,22 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
  
    // lookup, registered at the end of P2
    input  logic [3:0] tag_match,
-@@ -98,6 +101,9 @@
+@@ -98,6 +101,14 @@
    logic [3:0] merging;
    logic hit_merging;
    logic [3:0] core_bit;
 +  logic over;
++  logic [3:0][1:0] stored_owner;
++  (* keep *) logic [3:0] owner_1;
++  (* keep *) logic [3:0] owner_2;
++  (* keep *) logic [3:0] owner_stored;
++  logic [3:0] owner_match;
 +  logic [3:0] own_way;
 +  logic uncached;
    logic [3:0] candidates;
    logic [3:0] free_candidates;
    logic no_victim;
-@@ -116,6 +122,7 @@
+@@ -116,6 +127,7 @@
    logic victim_holders;
    logic victim_unique;
  
@@ -510,7 +515,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
    logic is_request;
    logic is_writeback;
    logic is_fill;
-@@ -126,6 +133,7 @@
+@@ -126,6 +138,7 @@
    logic line_busy_recall;
    logic line_busy_writeback;
    logic line_busy_snoop;
@@ -518,7 +523,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
    logic blocked;
    logic hit_unique;
    logic own_unique;
-@@ -135,11 +143,13 @@
+@@ -135,11 +148,13 @@
    logic [3:0] hit_snoop_mask;
    logic hit_snoop;
    logic hit_serve;
@@ -532,18 +537,30 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
    logic writeback_hit;
    logic writeback_to_memory;
    logic [EVENT_COUNT-1:0] wait_events;
-@@ -331,8 +341,19 @@
+@@ -331,8 +346,31 @@
  
    assign hit_merging = |(hit & merging);
  
 +  // own valid lines of a partition at or over its occupancy quota
 +  assign over = over_quota[op_p3.part];
 +
++  // The owner is compared in each source of the state select and the select picks the result,
++  // so the compare runs beside the select's late bypass flags and not behind them. Synthesis
++  // shares one compare behind a multiplexer, kept or not, so the select is written in gates and
++  // the three results are kept.
++  assign stored_owner = {read_state_1[15:14], read_state_1[5:4], read_state_0[15:14], read_state_0[5:4]};
++
 +  always_comb begin
 +    for (int w = 0; w < 4; w++) begin
-+      own_way[w] = valid_way[w] & (current.way[w].owner == op_p3.part);
++      owner_1[w] = written_1.way[w].owner == op_p3.part;
++      owner_2[w] = written_2.way[w].owner == op_p3.part;
++      owner_stored[w] = stored_owner[w] == op_p3.part;
 +    end
 +  end
++
++  assign owner_match = ({4{bypass_1}} & owner_1) | ({4{~bypass_1 & bypass_2}} & owner_2)
++                     | ({4{~bypass_1 & ~bypass_2}} & owner_stored);
++  assign own_way = valid_way & owner_match;
 +
 +  assign uncached = over & ~|(mask_p3 & own_way);
 +
@@ -553,7 +570,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
    assign free_candidates = candidates & ~valid_way;
    assign no_victim = ~|candidates;
    assign go_right = (|candidates[3:2]) & (current.plru[0] | ~|candidates[1:0]);
-@@ -365,9 +386,11 @@
+@@ -365,9 +403,11 @@
    assign victim_unique = victim_state.valid & (victim_state.coherence == COH_U) & ~victim_tag_error;
  
    // operation decode
@@ -566,7 +583,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
    assign is_reserved = op_p3.opcode == OP_RESERVED;
    assign is_write = op_p3.opcode == OP_WRITE;
    assign is_unique = op_p3.opcode == OP_RD_UNIQUE;
-@@ -379,7 +402,9 @@
+@@ -379,7 +419,9 @@
    assign line_busy_writeback = line_in_writeback | (same_line_1 & writeback_own_p4) | (same_line_2 & writeback_own_p5);
    // A response must not overtake a snoop of its line that has not left yet.
    assign line_busy_snoop = line_in_snoop | (same_line_1 & snoop_own_p4) | (same_line_2 & snoop_own_p5);
@@ -577,7 +594,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
  
    // hit outcomes
    assign hit_unique = hit_any & (hit_state.coherence == COH_U);
-@@ -392,11 +417,15 @@
+@@ -392,11 +434,15 @@
    assign hit_serve = hit_any & ~hit_unique & (~hit_snoop | snoop_available);
  
    // miss outcomes
@@ -594,7 +611,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
  
    // core writeback outcomes
    assign writeback_hit = own_unique;
-@@ -405,10 +434,10 @@
+@@ -405,10 +451,10 @@
    // wake events for a replay
    always_comb begin
      wait_events = '0;
@@ -607,7 +624,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
      wait_events[EVENT_SNOOP] = line_busy_snoop | (hit_unique & ~recall_wait & ~snoop_available) | (hit_any & hit_snoop & ~snoop_available) | (miss & victim_holders & ~snoop_available);
    end
  
-@@ -522,14 +551,19 @@
+@@ -522,14 +568,19 @@
      decision.tag_corrected = (is_request | is_writeback) & (|corrected_way);
      decision.tag_uncorrectable = (is_request | is_writeback) & (|uncorrectable_way);
  
@@ -633,7 +650,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
      end
  
      if (is_writeback) begin
-@@ -546,7 +580,12 @@
+@@ -546,7 +597,12 @@
      end
  
      if (is_request & ~is_reserved) begin
@@ -647,7 +664,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
          decision.replay = 1'b1;
        end else if (hit_unique) begin
          decision.replay = 1'b1;
-@@ -567,8 +606,10 @@
+@@ -567,8 +623,10 @@
          decision.snoop_mask = hit_snoop_mask;
          decision.snoop_hold = hit_serve & hit_snoop;
        end else begin
@@ -660,7 +677,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
          decision.victim_recall = miss_start & victim_unique;
          decision.recall_line = victim_line;
          decision.read_line = miss_start & victim_dirty;
-@@ -576,12 +617,12 @@
+@@ -576,12 +634,12 @@
          decision.allocate_writeback = miss_start & victim_dirty;
          decision.writeback_line = victim_line;
          decision.snoop = miss_start & victim_holders;

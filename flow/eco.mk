@@ -37,6 +37,13 @@ ECO_GLOBAL_DENSITY = 0.95
 # from their leaves, and nothing on runs 26 and 27.
 ECO_SPREAD_LOSS = 0.5
 
+# Strings of setup-repair buffers, each driving only the next, are removed
+# and setup is sized again. With the owner compares ahead of the state select
+# (run 31), setup repair left strings of up to 17 buf_2, 1.7 ns on the worst
+# path of the legalised placement, which then read -1.691 ns. Without them it
+# read -1.452 ns (trial on run 30's database).
+ECO_REMOVE_STRINGS = 1
+
 # Touched nets beside clock wires routed again at twice the spacing, for the
 # second change: on runs 20, 23 and 27 its wires beside clock nets of the base
 # pushed a clock pin over the slew limit. Given to all 484 touched nets before
@@ -99,7 +106,7 @@ eco1 eco2: %: %-source
 	  --outputs $(ECO_BUILD)/$@/10_detail.odb -- sh -c '\
 	  env BACK=$(ECO_BUILD)/$@ ECO_START_ODB=$(ECO_START_$@) ECO_EDITS=$(ECO_BUILD)/$@/edits.json \
 	    ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_GLOBAL_PLACE=$(ECO_GLOBAL_PLACE) ECO_GLOBAL_DENSITY=$(ECO_GLOBAL_DENSITY) \
-	    ECO_SPREAD_LOSS=$(ECO_SPREAD_LOSS) $(ECO_OPENROAD_PYTHON) flow/eco/apply.py && \
+	    ECO_SPREAD_LOSS=$(ECO_SPREAD_LOSS) ECO_REMOVE_STRINGS=$(ECO_REMOVE_STRINGS) $(ECO_OPENROAD_PYTHON) flow/eco/apply.py && \
 	  env BACK=$(ECO_BUILD)/$@ ECO_ROUTE_SPACING=$(ECO_ROUTE_SPACING_$@) ECO_SPACING_RUN=$(ECO_SPACING_RUN) \
 	    $(ECO_OPENROAD_PYTHON) flow/eco/spacing.py'
 	@BUILD=$(ECO_BUILD)/$@ $(STAGE) antenna --after apply --inputs $(BACK_COMMON) flow/eco/antenna.tcl flow/eco/diodes.tcl \
@@ -145,6 +152,7 @@ eco1-trial eco2-trial: %-trial:
 	  > $(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/logs/locate.log 2>&1
 	env BACK=$(ECO_BUILD)/$*-$(ECO_TRIAL_NAME) ECO_START_ODB=$(ECO_START_$*) \
 	  ECO_EDITS=$(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/edits.json ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_TRIAL=1 ECO_SPREAD_LOSS=$(ECO_SPREAD_LOSS) \
+	  ECO_REMOVE_STRINGS=$(ECO_REMOVE_STRINGS) \
 	  ECO_REPAIR_ROUNDS=$(ECO_REPAIR_ROUNDS) $(ECO_OPENROAD_PYTHON) flow/eco/apply.py \
 	  > $(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/logs/apply.log 2>&1
 	@cat $(ECO_BUILD)/$*-$(ECO_TRIAL_NAME)/reports/trial.json

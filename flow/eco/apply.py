@@ -706,9 +706,42 @@ repair_slack = {"before": worst("estimated slack before repair")}
 must("repair_design -slew_margin $::env(GROUTE_SLEW_MARGIN) -cap_margin $::env(GROUTE_CAP_MARGIN)")
 step("repair_design on the change's nets")
 repair_slack["after_design"] = worst("after repair_design")
+before_setup = {inst.getName() for inst in block.getInsts()}
 must("repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 "
     "-skip_pin_swap -skip_gate_cloning -skip_buffer_removal")
 step("setup repair on the change's nets")
+
+# Strings of repair buffers
+# Setup repair can leave a string of buffers in front of a load, each driving
+# only the next. Every buffer that setup repair added and whose only load is
+# another such buffer is removed, and setup is repaired again by sizing alone.
+# The wire buffers of repair_design stay, since a long wire needs them.
+if os.environ.get("ECO_REMOVE_STRINGS") == "1":
+    added_by_repair = {inst.getName(): inst for inst in block.getInsts() if inst.getName() not in before_setup}
+    links = []
+    for name, inst in added_by_repair.items():
+        if not repeater(inst):
+            continue
+        output = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()][0].getNet()
+        loads = [iterm for iterm in output.getITerms() if iterm.isInputSignal()] if output else []
+        if len(loads) == 1 and loads[0].getInst().getName() in added_by_repair and repeater(loads[0].getInst()):
+            links.append(name)
+    # by hand, since remove_buffers stops with GRT-0703 inside the incremental route
+    for name in links:
+        inst = added_by_repair[name]
+        source = inst.findITerm("A").getNet()
+        output = inst.findITerm("X").getNet()
+        for iterm in list(output.getITerms()):
+            if iterm.getInst().getName() != name:
+                connect(iterm.getInst(), iterm.getMTerm().getName(), source)
+        connect(inst, "A", None)
+        connect(inst, "X", None)
+        odb.dbInst_destroy(inst)
+        odb.dbNet_destroy(output)
+    repair_slack["strings_removed"] = worst(f"{len(links)} buffers of strings removed")
+    must("repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 "
+        "-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering")
+    step(f"removed {len(links)} buffers of strings and sized again")
 tcl("unset_case_analysis [get_ports scan_en]")
 must("repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) "
     "-skip_pin_swap -skip_gate_cloning -skip_buffer_removal")
