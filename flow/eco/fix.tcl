@@ -248,15 +248,31 @@ dict for {name net} $changed {
 puts "$added cells added, $moved moved, [dict size $changed] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/congestion_fix.rpt
 
-set remaining 0
 set violations 0
 set round 0
+set route_options [list -output_drc $reports/eco_fix_drc.rpt -or_seed $::env(ROUTE_SEED) \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
+set routed 0
 if {$added > 0} {
-  set route_options [list -output_drc $reports/eco_fix_drc.rpt -or_seed $::env(ROUTE_SEED) \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
   detailed_route {*}$route_options
+  set routed 1
   set remaining [antenna_rounds $reports/antenna_fix.rpt $route_options]
   set round $::antenna_round_count
+} else {
+  set remaining [check_antennas -report_file $reports/antenna_fix.rpt]
+}
+
+# Diodes by hand where repair_antennas left a net
+# On run 32 the antenna stage left one net of the first change after three
+# rounds of repair_antennas (Metal2 ratio 240.8 against 200), which sign-off
+# then failed, since this stage checked antennas only after adding cells.
+if {$remaining} {
+  set ::env(ANTENNA_BY_HAND) 1
+  set remaining [antenna_rounds $reports/antenna_fix.rpt $route_options]
+  incr round $::antenna_round_count
+  set routed 1
+}
+if {$routed} {
   set handle [open $reports/eco_fix_drc.rpt]
   while {[gets $handle line] >= 0} {
     if {[string match "violation type*" $line]} {
