@@ -1,5 +1,5 @@
-First change after freeze: five ways of building it
-====================================================
+First change after freeze: six ways of building it
+===================================================
 
 The first change (occupancy eviction) misses setup in the state loop by several nanoseconds on
 every build so far, and it adds about ten times its budget of 300 cells. This record keeps the
@@ -208,7 +208,8 @@ with that commit's flop placement.
      - -2.338
      - -1.02
 
-Removing the strings gained nothing, so it is not in the flow. The worst loop path of ``base2``
+Removing the strings gained nothing here, so it stayed out of the flow until the owner compares
+below brought longer strings. The worst loop path of ``base2``
 holds no string of setup-repair buffers. Its 0.83 ns of wire buffers (``load_slew54933`` and
 ``wire54927`` to ``wire54932``, six ``buf_8``) carry the base's owner select, ``_123284_`` at x =
 41 um beside the state macros, to the change's owner compare ``eco1_cell49`` at x = 841 um, which the
@@ -265,14 +266,74 @@ ABC's own view, and the target does not change the mapping. The trial went no fu
 ``make eco1-trial`` on run 29's inputs gave the figures of trial ``base2`` again: -2.306 ns at the slow
 corner on the legalised placement and -0.96 ns in the state loop.
 
+Owner compares ahead of the state select
+----------------------------------------
+
+Run 21's worst path reached the owner compare through the base's owner select, ``_123284_`` at
+x = 41 um beside the state macros, whose read registers it picks from, and 0.83 ns of wire buffers
+to the victim choice at x = 841 um. The bypass flags ``bypass_1`` and ``bypass_2`` reach that
+select through their own trees at about 3.7 ns, so the compare started at 5.2 ns. Commit c2586d2
+compares the owner in each source of the select, both bypass registers and the registered read,
+and picks the result with the bypass flags. The compares then start from registers, and only the
+pick waits for the flags.
+
+Written as a multiplexer of the three compares, synthesis shared one compare behind the select
+again, with or without ``keep`` on the compares (in the first netlist, ``state_loop.written_1[5]``
+fed only the select's ``o21ai``). Written as gates with the three compares kept, each source bit
+feeds its own ``xnor2``. With ``keep`` on a multiplexer, the kept nets lost their drivers and were
+tied low. Yosys's ``equiv_make``, ``equiv_simple -seq 2`` and ``equiv_induct`` prove the new
+state-loop module equal to the previous patch's (973 of 973 equivalence cells), and a copy that
+compares way 0's stored owner in place of way 1's leaves one of them unproven. The bench passes on
+the patched copy with the same figures as before.
+
+Setup repair of this build left strings of buffers, each driving only the next, in front of
+loads that were not critical when the string grew: 13 strings, the longest 17 ``buf_2``. Run 21's
+database had one string of two. Commit c2586d2 also removes, after setup repair, every buffer that
+setup repair added whose only load is another such buffer, and sizes again
+(``ECO_REMOVE_STRINGS``). The wire buffers of ``repair_design`` stay, since a long wire needs
+them. ``remove_buffers`` stops with GRT-0703 inside the incremental route, so the buffers are
+removed in the database by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (``make eco1-trial``, 4 threads)
+     - Logic cells of the change
+     - Cells that repair added
+     - Slow setup after repair (ns)
+     - Slow setup of the legalised placement (ns)
+     - State loop (ns)
+   * - ``base2``: previous patch, run 29's database
+     - 1,958
+     - 574
+     - -2.070
+     - -2.306
+     - -0.96
+   * - ``plain``: owner compares, run 30's database
+     - 2,066
+     - 684
+     - -1.219
+     - -1.691
+     - -0.61
+   * - ``strings``: owner compares and strings removed (67 buffers)
+     - 2,066
+     - 616
+     - -0.999
+     - -1.452
+     - -0.29
+
+The spread of the repaired logic lost 0.91 and 0.72 ns in the two new trials and was undone both
+times. Runs 31 and 32 route the two builds (:doc:`eco_owner_compare`).
+
 What is left
 ------------
 
 None of the ways tried reaches the loop's reserve. The fifth, routed as run 21
 (:doc:`eco_state_loop_cuts`), read -1.329 ns at the state macros' port B against -1.966 ns on run
-18, and -2.531 ns at the worst register against -2.851 ns. What is left is the owner compare,
-which is the change's own depth, the wire from the owner select to it, and the registers whose
-enable the uncached WRITE changes, which the locator still rebuilds whole. The cell count has two
-roots: those rebuilt registers, and the fill buffer's shared write input, which takes the merged
-beat of an uncached WRITE, is 129 bits wide and needs a multiplexer on each. Both stay open in the
-README.
+18, and -2.531 ns at the worst register against -2.851 ns. The sixth, routed as run 32
+(:doc:`eco_owner_compare`), reads -0.712 ns at port B and -1.672 ns at the worst register. What is
+left is the change's logic behind the base's decoded state, where cells of the base keep their
+size under the new loads, and the registers whose enable the uncached WRITE changes, which the
+locator still rebuilds whole. The cell count has two roots: those rebuilt registers, and the fill
+buffer's shared write input, which takes the merged beat of an uncached WRITE, is 129 bits wide
+and needs a multiplexer on each. Both stay open in the README.

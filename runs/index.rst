@@ -320,3 +320,23 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (router and DRC deck)
      - 3,332,646 (cells and macros, final, second change)
      - :doc:`clean_checkout_run30`
+   * - 31
+     - sign-off (first change after freeze on run 30's database, owner compares of commit c2586d2 without the removal of repair-buffer strings, working build); SIGNOFF OPEN on slack and goals
+     - -2.089 (slow, extracted)
+     - -670.2 (slow, extracted)
+     - 22.45 (slow, extracted)
+     - +0.025 (fast, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,332,168 (cells and macros, final)
+     - :doc:`eco_owner_compare`
+   * - 32
+     - sign-off (first change after freeze on run 30's database, commits c2586d2 and d28daae: owner compares, strings of repair buffers removed, diodes by hand in the routed fix; working build); SIGNOFF OPEN on slack and goals; figures of the first change
+     - -1.672 (slow, extracted)
+     - -460.0 (slow, extracted)
+     - 22.49 (slow, extracted)
+     - +0.049 (fast, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,332,412 (cells and macros, final)
+     - :doc:`eco_owner_compare`

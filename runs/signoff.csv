@@ -16,20 +16,20 @@ ucluelet_llc,timed_endpoints,59743
 ucluelet_llc,wire_length_um,7.35244e+06
 ucluelet_llc_eco1,bench_read_hit_gbps,1.92
 ucluelet_llc_eco1,bench_read_hit_latency_cycles,7
-ucluelet_llc_eco1,cell_area_um2,1.58962e+06
+ucluelet_llc_eco1,cell_area_um2,1.59326e+06
 ucluelet_llc_eco1,core_area_um2,5.74271e+06
 ucluelet_llc_eco1,die_area_um2,5.9554e+06
-ucluelet_llc_eco1,eco_cells_added_or_moved,2612
+ucluelet_llc_eco1,eco_cells_added_or_moved,2762
 ucluelet_llc_eco1,excepted_endpoints,1136
 ucluelet_llc_eco1,exceptions,18
-ucluelet_llc_eco1,hold_slack_ns,0.047769
+ucluelet_llc_eco1,hold_slack_ns,0.048762
 ucluelet_llc_eco1,max_delays_ns,68.333
 ucluelet_llc_eco1,period_ns,8.333
-ucluelet_llc_eco1,power_mw,123.956
-ucluelet_llc_eco1,setup_slack_ns,-2.53084
-ucluelet_llc_eco1,synth_cells,105355
+ucluelet_llc_eco1,power_mw,124.214
+ucluelet_llc_eco1,setup_slack_ns,-1.67192
+ucluelet_llc_eco1,synth_cells,105519
 ucluelet_llc_eco1,timed_endpoints,60085
-ucluelet_llc_eco1,wire_length_um,7.61657e+06
+ucluelet_llc_eco1,wire_length_um,7.66797e+06
 ucluelet_llc_eco2,bench_read_hit_gbps,1.92
 ucluelet_llc_eco2,bench_read_hit_latency_cycles,7
 ucluelet_llc_eco2,cell_area_um2,1.59354e+06

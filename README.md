@@ -29,7 +29,8 @@ change failed the clock slew check. The verdict per level:
 The lock check reads N/A in a checkout that has no locked limits beside it; in this repository
 the copied limits match the lock. `runs/signoff.csv` holds the base's figures, written by `signoff
 run --record` in the clean-checkout run of commit 3c3527d (the release run gave the same figures), and
-those of run 21 for the first revision and run 26 for the second.
+those of run 32 for the first revision and run 26 for the second. At commit 10af505 it holds run
+21's for the first revision.
 The table gives the targets of the specification against what was measured for the base, and the
 run that measured it. Runs are listed in `runs/index.rst`; run 12 is recorded in
 `runs/route_fix.rst`, the release run in `runs/clean_checkout_run30.rst`, and the runs of the
@@ -339,26 +340,48 @@ and the second change passed the clock checks in a complete sign-off: SIGNOFF OP
 open slack alone. It is the release run; `runs/clean_checkout_run30.rst` has its figures and run
 times.
 
+### Runs 31 and 32
+
+Commit c2586d2 compares each way's owner in the three sources of the state select, both bypass
+registers and the registered read, and lets the bypass flags pick the result. The compare no longer
+waits behind the base's owner select and its 800 um of wire. The same commit removes the strings of
+setup-repair buffers that this build left, each buffer driving only the next, and commit d28daae
+gives a net that the antenna stage leaves a diode by hand in the routed fix. Runs 31 and 32 build
+the first change on run 30's base database in working builds, run 31 with the compares alone and
+run 32 with all three commits, and run 32 builds the second change on its first. Neither is a
+release run, so release 1.0 keeps the patch and the figures above. `runs/eco_owner_compare.rst`
+has the paths and run times.
+
+| Item | First change, run 21 | First change, run 31 | First change, run 32 |
+|---|---|---|---|
+| Cells added (logic, flops, repair) and diodes; moved; removed | 2,612 (1,958, 80, 574) and 38; 0; 1,283 | 2,830 (2,066, 80, 684) and 44; 0; 1,297 | 2,762 (2,066, 80, 616) and 36; 0; 1,297 |
+| Equivalence with the patched RTL, DRC, LVS | pass, 0, pass | pass, 0, pass | pass, 0, pass |
+| Setup, func, slow / typical / fast (WNS, TNS, endpoints) | -2.531 ns (TNS -888.2 ns, 1,122) / +1.123 / +2.170 ns | -2.089 ns (TNS -670.2 ns, 859) / +1.025 / +2.117 ns | -1.672 ns (TNS -460.0 ns, 785) / +1.005 / +2.101 ns |
+| Setup, shift, slow / typical / fast | +22.47 / +25.50 / +27.17 ns | +22.45 / +25.49 / +27.16 ns | +22.49 / +25.51 / +27.18 ns |
+| Hold, func and shift, slow / typical / fast | +0.120 / +0.085 / +0.048 ns | +0.121 / +0.086 / +0.025 ns | +0.118 / +0.084 / +0.049 ns |
+| State macros' port B against the 1.0 ns reserve | -1.329 ns | -1.073 ns | -0.712 ns |
+| Clock insertion and skew, scan flush, four-state reset | pass | pass (2.366 / 1.549 / 1.082 ns, skew 0.550 / 0.374 / 0.273 ns) | pass (2.364 / 1.548 / 1.082 ns, skew 0.550 / 0.374 / 0.273 ns) |
+| Sign-off verdict | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals |
+
 ## Open items
 
 The base passes with nothing pending. The misses of both changes after freeze stand in
-`signoff/pending`, a row each with its figure and cause: the first change's as run 21 measured it,
-and the second change's as run 28 measured it. Beyond them:
+`signoff/pending`, a row each with its figure and cause, as run 32 measured them. Release 1.0 keeps
+run 21's and run 28's figures, which the table of its section gives. Beyond them:
 
-- Neither change after freeze is signed off. The first change's state loop is carried by the
-  database's own next-state logic, but still misses by 1.329 ns at the state macros' port B
-  against a reserve of 1.0 ns, and its worst register by 2.531 ns, at
-  `address_compare.writeback_line[50]` (run 21). What is left is the owner compare, the 800 um of
-  wire from the base's owner select to it, and the registers whose enable the uncached WRITE
-  changes, which the locator still rebuilds whole. Its cell budget is open too (2,612 against
-  300). The ways of building it that were tried are in `runs/eco_first_change_trials.rst`, with
-  two trials that gained nothing: removing strings of repair buffers, and rebuilding the points
-  left after the cuts from the edited database (`locate.py --reuse-edited`, 1,945 logic cells
-  against 1,958).
-- The second change carries the first change's misses (runs 28 and 30: -2.545 ns at the slow corner),
-  and meets its own goal of 300 cells. Its clock slew passes with the spacing, and no antenna net
-  is left (runs 26 and 28). With the spacing only beside clock wires, its two detailed routes take
-  1,532 s against 431 s for one route without it (run 28).
+- Neither change after freeze is signed off. With the owner compares ahead of the state select and
+  no strings of repair buffers, the first change reads -1.672 ns of setup slack at its worst
+  register, `state_loop.written_1[7]`, and -0.712 ns at the state macros' port B, where the
+  reserve asks for +1.0 ns (run 32). Run 21 read -2.531 and -1.329 ns. What is left is the change's logic behind the
+  base's decoded state, where a base `inv_1` that keeps its size and a new `buf_2` each drive about
+  150 fF, and the registers whose enable the uncached WRITE changes, which the locator still
+  rebuilds whole (`address_compare.writeback_line`, -1.640 ns). Its cell budget is open too (2,762
+  against 300). The ways of building it that were tried are in `runs/eco_first_change_trials.rst`,
+  with two trials that gained nothing: rebuilding the points left after the cuts from the edited
+  database (`locate.py --reuse-edited`), and removing strings of repair buffers before the owner
+  compares, when repair had left a single string of two.
+- Runs 31 and 32 are working builds. No clean-checkout `make signoff` has run on commit c2586d2 or
+  later, so no release carries them yet. Such a run takes about 4 h 15 min on this machine.
 - Run 30 (commit 10af505) is the release run, and the first whose sign-off of the second change
   with the spacing ran to its verdict: run 28's sign-off of the same revision was ended during DRC. Such a run takes about 4 h
   15 min on this machine. Four runs at once exceed the machine's 47 GB: a sign-off takes up to
@@ -383,6 +406,10 @@ and the second change's as run 28 measured it. Beyond them:
   change, so a new `signoff/pending` reaches a revision's sign-off there only after that. A clean
   checkout copies it whole. A change to the first change's patch also rebuilds the second
   change's patched copy, and with it every stage of the second change.
+- A stage's key includes its command, and with it the cores of `ECO_CPUS`. A sign-off or a later
+  change started with other cores than the build sets the change's stages to run again, and two
+  makes at once then run the same stage twice. Give every make of a working build the same
+  `ECO_CPUS`.
 - `make -o eco1 signoff-eco2` in a working build does not keep the first change: the sign-off and
   the checks run in make's sub-makes, which do not inherit `-o`. Run `make -o eco1 signoff-run-eco2`
   and each `check-*-eco2` target from the top.
