@@ -109,6 +109,41 @@ change's cells, and gives every base cell that it resized its own master back (1
 so that the base keeps its placement. The registers whose enable the uncached WRITE changes are
 still rebuilt whole (``address_compare.writeback_line``, -1.640 ns).
 
+The second change on run 32's first
+------------------------------------
+
+The second change was built on run 32's first change with the same commits. It added 212 cells (136
+logic, 20 flops, 56 repair) and 13 diodes, moved none and removed 55, within its goal of 300.
+Sign-off gave ``SIGNOFF OPEN ucluelet_llc_eco2 (not signed off): 28 passed; open: slack``, with
+equivalence, frozen, clocks, goals, DRC (0 of 862 rules) and LVS passing, and the project's checks
+passed but the state loop, -0.857 ns at port B (clock insertion 2.364 / 1.549 / 1.082 ns, skew 0.547
+/ 0.372 / 0.272 ns, 8 chains of 1,393 to 1,395 flops and 460 on hclk, four-state reset, size 225
+with diodes). Setup reads -1.895 ns at the slow corner (TNS -580.0 ns, 801 endpoints), +1.003 ns
+typical and +2.100 ns fast, shift +22.51 / +25.52 / +27.16 ns, and hold +0.120 / +0.085 / +0.047 ns.
+Sign-off with views and checks took 62 min, largest resident set 10.9 GB. Its worst path is the
+first change's path to ``address_compare.writeback_line[11]``, 0.22 ns later than on the first
+change alone, because the second change adds a load to each of two small cells of the base on it,
+which keep their size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell of the base
+     - Loads after the first change
+     - Loads after the second change
+     - Added by the second change
+   * - ``_090936_`` (``sg13g2_nand2_1``)
+     - 3
+     - 4
+     - ``eco2_cell43``
+   * - ``_118596_`` (``sg13g2_inv_1``)
+     - 5
+     - 6
+     - ``eco2_cell30``
+
+Its stages took 147 s to locate, 1,988 s for the edits with the spacing session, 587 s for
+antennas (one round, 13 diodes), 147 s for the routed fix and 17 s to finish.
+
 Run times of the first change, at 8 threads a stage beside another run:
 
 .. list-table::

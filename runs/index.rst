@@ -331,7 +331,7 @@ propagated, and hold is the worse of the slow and fast corners.
      - 3,332,168 (cells and macros, final)
      - :doc:`eco_owner_compare`
    * - 32
-     - sign-off (first change after freeze on run 30's database, commits c2586d2 and d28daae: owner compares, strings of repair buffers removed, diodes by hand in the routed fix; working build); SIGNOFF OPEN on slack and goals; figures of the first change
+     - sign-off (first change after freeze on run 30's database, commits c2586d2 and d28daae: owner compares, strings of repair buffers removed, diodes by hand in the routed fix; working build); SIGNOFF OPEN on slack and goals; figures of the first change. The second change on it: SIGNOFF OPEN on slack alone, -1.895 ns at the slow corner (TNS -580.0 ns), 212 cells and 13 diodes added
      - -1.672 (slow, extracted)
      - -460.0 (slow, extracted)
      - 22.49 (slow, extracted)

@@ -29,8 +29,8 @@ change failed the clock slew check. The verdict per level:
 The lock check reads N/A in a checkout that has no locked limits beside it; in this repository
 the copied limits match the lock. `runs/signoff.csv` holds the base's figures, written by `signoff
 run --record` in the clean-checkout run of commit 3c3527d (the release run gave the same figures), and
-those of run 32 for the first revision and run 26 for the second. At commit 10af505 it holds run
-21's for the first revision.
+those of run 32 for both revisions. At commit 10af505 it holds run 21's for the first revision and
+run 26's for the second.
 The table gives the targets of the specification against what was measured for the base, and the
 run that measured it. Runs are listed in `runs/index.rst`; run 12 is recorded in
 `runs/route_fix.rst`, the release run in `runs/clean_checkout_run30.rst`, and the runs of the
@@ -352,16 +352,16 @@ run 32 with all three commits, and run 32 builds the second change on its first.
 release run, so release 1.0 keeps the patch and the figures above. `runs/eco_owner_compare.rst`
 has the paths and run times.
 
-| Item | First change, run 21 | First change, run 31 | First change, run 32 |
-|---|---|---|---|
-| Cells added (logic, flops, repair) and diodes; moved; removed | 2,612 (1,958, 80, 574) and 38; 0; 1,283 | 2,830 (2,066, 80, 684) and 44; 0; 1,297 | 2,762 (2,066, 80, 616) and 36; 0; 1,297 |
-| Equivalence with the patched RTL, DRC, LVS | pass, 0, pass | pass, 0, pass | pass, 0, pass |
-| Setup, func, slow / typical / fast (WNS, TNS, endpoints) | -2.531 ns (TNS -888.2 ns, 1,122) / +1.123 / +2.170 ns | -2.089 ns (TNS -670.2 ns, 859) / +1.025 / +2.117 ns | -1.672 ns (TNS -460.0 ns, 785) / +1.005 / +2.101 ns |
-| Setup, shift, slow / typical / fast | +22.47 / +25.50 / +27.17 ns | +22.45 / +25.49 / +27.16 ns | +22.49 / +25.51 / +27.18 ns |
-| Hold, func and shift, slow / typical / fast | +0.120 / +0.085 / +0.048 ns | +0.121 / +0.086 / +0.025 ns | +0.118 / +0.084 / +0.049 ns |
-| State macros' port B against the 1.0 ns reserve | -1.329 ns | -1.073 ns | -0.712 ns |
-| Clock insertion and skew, scan flush, four-state reset | pass | pass (2.366 / 1.549 / 1.082 ns, skew 0.550 / 0.374 / 0.273 ns) | pass (2.364 / 1.548 / 1.082 ns, skew 0.550 / 0.374 / 0.273 ns) |
-| Sign-off verdict | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals |
+| Item | First change, run 21 | First change, run 31 | First change, run 32 | Second change on it, run 32 |
+|---|---|---|---|---|
+| Cells added (logic, flops, repair) and diodes; moved; removed | 2,612 (1,958, 80, 574) and 38; 0; 1,283 | 2,830 (2,066, 80, 684) and 44; 0; 1,297 | 2,762 (2,066, 80, 616) and 36; 0; 1,297 | 212 (136, 20, 56) and 13; 0; 55 |
+| Equivalence with the patched RTL, DRC, LVS | pass, 0, pass | pass, 0, pass | pass, 0, pass | pass, 0, pass |
+| Setup, func, slow / typical / fast (WNS, TNS, endpoints) | -2.531 ns (TNS -888.2 ns, 1,122) / +1.123 / +2.170 ns | -2.089 ns (TNS -670.2 ns, 859) / +1.025 / +2.117 ns | -1.672 ns (TNS -460.0 ns, 785) / +1.005 / +2.101 ns | -1.895 ns (TNS -580.0 ns, 801) / +1.003 / +2.100 ns |
+| Setup, shift, slow / typical / fast | +22.47 / +25.50 / +27.17 ns | +22.45 / +25.49 / +27.16 ns | +22.49 / +25.51 / +27.18 ns | +22.51 / +25.52 / +27.16 ns |
+| Hold, func and shift, slow / typical / fast | +0.120 / +0.085 / +0.048 ns | +0.121 / +0.086 / +0.025 ns | +0.118 / +0.084 / +0.049 ns | +0.120 / +0.085 / +0.047 ns |
+| State macros' port B against the 1.0 ns reserve | -1.329 ns | -1.073 ns | -0.712 ns | -0.857 ns |
+| Clock insertion and skew, scan flush, four-state reset | pass | pass (2.366 / 1.549 / 1.082 ns, skew 0.550 / 0.374 / 0.273 ns) | pass (2.364 / 1.548 / 1.082 ns, skew 0.550 / 0.374 / 0.273 ns) | pass (2.364 / 1.549 / 1.082 ns, skew 0.547 / 0.372 / 0.272 ns); size passes at 225 with diodes |
+| Sign-off verdict | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals | not signed off. SIGNOFF OPEN, 28 passed, clocks and goals among them; open slack alone |
 
 ## Open items
 
@@ -380,6 +380,14 @@ run 21's and run 28's figures, which the table of its section gives. Beyond them
   with two trials that gained nothing: rebuilding the points left after the cuts from the edited
   database (`locate.py --reuse-edited`), and removing strings of repair buffers before the owner
   compares, when repair had left a single string of two.
+- The second change carries the first change's misses. Built on run 32's first, it reads -1.895
+  ns at the slow corner, 0.22 ns under the first change alone, because it adds a load each to
+  `_090936_` and `_118596_`, small cells of the base on the first change's path to
+  `address_compare.writeback_line`, which keep their size. It adds 212 cells and 13 diodes, within
+  its goal of 300, and its sign-off is open on slack alone (SIGNOFF OPEN, 28 passed). Its clock
+  slew passes with the spacing beside clock wires, and no antenna net is left (runs 26, 28 and
+  32). With the spacing only beside clock wires, its two detailed routes took 1,532 s against 431
+  s for one route without it (run 28).
 - Runs 31 and 32 are working builds. No clean-checkout `make signoff` has run on commit c2586d2 or
   later, so no release carries them yet. Such a run takes about 4 h 15 min on this machine.
 - Run 30 (commit 10af505) is the release run, and the first whose sign-off of the second change
