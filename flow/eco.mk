@@ -63,6 +63,17 @@ ECO_FIX_SLEW = 2.38
 ECO_FIX_NET_BUFFER = sg13g2_buf_4
 ECO_FIX_REACH = 100
 
+# Sizing of the change's own cells on the extracted parasitics of the routed
+# change, up to ECO_FIX_SIZE_ITERATIONS moves of setup repair, with every cell
+# of the revision it starts from held; and a buffer beside each drive-1 cell of
+# that revision that drives a cell of the change with over ECO_FIX_DRIVE_SLEW
+# ns of slew and negative setup slack at the slow corner. On run 32's routed
+# first change, sizing took 93 cells up in 26 s, and the slow corner read
+# -1.655 ns (TNS -401.0 ns) on the same parasitics against -1.672 ns (TNS
+# -460.1 ns); 13 nets of the base's small cells took a buffer (run 35).
+ECO_FIX_SIZE_ITERATIONS = 600
+ECO_FIX_DRIVE_SLEW = 0.5
+
 # Cores of a change's OpenROAD runs, apart from the base's, since make
 # signoff builds and signs off the changes while the base signs off.
 # Stage keys include the command, so the base's stages keep BACK_CPUS.
@@ -115,8 +126,9 @@ eco1 eco2: %: %-source
 	  BACK=$(ECO_BUILD)/$@ ANTENNA_BY_HAND=1 $(ECO_OPENROAD) flow/eco/antenna.tcl'
 	@BUILD=$(ECO_BUILD)/$@ $(STAGE) fix --after antenna --inputs $(BACK_COMMON) $(SHIFT_SDC) flow/eco.mk \
 	  flow/extract.tcl flow/route_fix_select.tcl flow/eco/fix_select.tcl flow/eco/fix.tcl flow/eco/diodes.tcl \
-	  --outputs $(ECO_BUILD)/$@/10_fix.odb -- sh -c '\
+	  flow/eco/start_cells.py --outputs $(ECO_BUILD)/$@/10_fix.odb -- sh -c '\
 	  rm -f $(ECO_BUILD)/$@/reports/fix_*_*.txt && \
+	  python3 flow/eco/start_cells.py $(ECO_BUILD)/$@/start.json $(ECO_BUILD)/$@/start_cells.txt && \
 	  EXTRACT_ODB=$(ECO_BUILD)/$@/10_route.odb EXTRACT_PREFIX=$(ECO_BUILD)/$@/fix_before $(ECO_OPENROAD) flow/extract.tcl && \
 	  for mode in func shift; do \
 	    BACK=$(ECO_BUILD)/$@ FIX_CORNER=fast FIX_MODE=$$mode FIX_ODB=$(ECO_BUILD)/$@/10_route.odb \

@@ -28,6 +28,7 @@ set hold {}
 set setup {}
 set slew {}
 set nets {}
+set sizes {}
 if {![file exists $reports/fix_nets_slow.txt]} {
   error "no $reports/fix_nets_slow.txt from the slow corner"
 }
@@ -45,6 +46,7 @@ foreach file [glob $reports/fix_*_*.txt] {
       setup {dict set setup $name $value}
       slew {dict set slew $name $value}
       net {dict set nets $name $value}
+      size {dict set sizes $name $value}
       default {error "$file: unknown line: $line"}
     }
   }
@@ -66,6 +68,23 @@ proc pin_location {pin} {
 set diodes_before [diodes]
 remove_fillers
 global_route -start_incremental
+
+# Sizes of the change's own cells, from the slow corner's setup repair
+# Each sized cell is placed again below, with the new cells.
+set sized {}
+dict for {name master} $sizes {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no cell $name to size"
+  }
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    error "no master $master for $name"
+  }
+  $inst swapMaster $cell
+  dict set sized $name 1
+}
+puts "size: [dict size $sized] cells of the change sized up"
 
 # Hold
 set index 0
@@ -205,11 +224,12 @@ dict for {name value} $nets {
 puts "net: $buffered buffers at drivers, $nets_left nets left"
 set added [expr {$index + $count + $buffered}]
 
-if {$added > 0} {
-  # Legal places for the new cells only
+if {$added > 0 || [dict size $sized] > 0} {
+  # Legal places for the new and the sized cells only
   set held {}
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before [$inst getName]] && ![dict exists $sized [$inst getName]] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -229,7 +249,8 @@ foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  if {[dict exists $before $name]} {
+  # a sized cell is one that the change added, not a move
+  if {[dict exists $before $name] && ![dict exists $sized $name]} {
     incr moved
   }
   foreach iterm [$inst getITerms] {
@@ -253,7 +274,7 @@ set round 0
 set route_options [list -output_drc $reports/eco_fix_drc.rpt -or_seed $::env(ROUTE_SEED) \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
 set routed 0
-if {$added > 0} {
+if {$added > 0 || [dict size $sized] > 0} {
   detailed_route {*}$route_options
   set routed 1
   set remaining [antenna_rounds $reports/antenna_fix.rpt $route_options]
@@ -285,7 +306,7 @@ set diodes_added [expr {[diodes] - $diodes_before}]
 puts "fix: $added cells and $diodes_added diodes added, $moved moved, antenna rounds $round, \
   antenna violations left $remaining, router violations $violations"
 set handle [open $reports/eco_fix.txt w]
-puts $handle "cells_added $added\ncells_moved $moved\ndiodes_added $diodes_added\nantenna_violations $remaining\nrouter_violations $violations\nhold_left $left\nslew_nets_left $nets_left"
+puts $handle "cells_added $added\ncells_moved $moved\ncells_sized [dict size $sized]\ndiodes_added $diodes_added\nantenna_violations $remaining\nrouter_violations $violations\nhold_left $left\nslew_nets_left $nets_left"
 close $handle
 if {$violations > 0} {
   error "$violations router violations are left"
