@@ -331,9 +331,11 @@ What is left
 None of the ways tried reaches the loop's reserve. The fifth, routed as run 21
 (:doc:`eco_state_loop_cuts`), read -1.329 ns at the state macros' port B against -1.966 ns on run
 18, and -2.531 ns at the worst register against -2.851 ns. The sixth, routed as run 32
-(:doc:`eco_owner_compare`), reads -0.712 ns at port B and -1.672 ns at the worst register. What is
-left is the change's logic behind the base's decoded state, where cells of the base keep their
-size under the new loads, and the registers whose enable the uncached WRITE changes, which the
-locator still rebuilds whole. The cell count has two roots: those rebuilt registers, and the fill
+(:doc:`eco_owner_compare`), reads -0.712 ns at port B and -1.672 ns at the worst register, and
+with its cells sized again on the extracted parasitics (run 35, :doc:`eco_routed_sizing`), -0.514
+and -1.640 ns. What is left is the registers whose enable the uncached WRITE changes, which the
+locator still rebuilds whole, behind 38 cells of the change from the state macro's read register;
+registering the compares of the stored owners in P2 (run 34) moved the miss to a line compare on a
+path of the same depth. The cell count has two roots: those rebuilt registers, and the fill
 buffer's shared write input, which takes the merged beat of an uncached WRITE, is 129 bits wide
 and needs a multiplexer on each. Both stay open in the README.

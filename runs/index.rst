@@ -340,3 +340,33 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (router and DRC deck)
      - 3,332,412 (cells and macros, final)
      - :doc:`eco_owner_compare`
+   * - 33
+     - release run: ``make signoff`` from a clean checkout of commit 000f3ea; base SIGNOFF PASS (run 12's figures), first change SIGNOFF OPEN on slack and goals, second change SIGNOFF OPEN on slack alone (run 32's figures); figures of the second change
+     - -1.895 (slow, extracted)
+     - -580.0 (slow, extracted)
+     - 22.51 (slow, extracted)
+     - +0.047 (fast, extracted)
+     - 0
+     - 0 (router and DRC deck)
+     - 3,336,081 (cells and macros, final, second change)
+     - :doc:`clean_checkout_run33`
+   * - 34
+     - trial, routed and timed on its views without a sign-off run (first change after freeze on run 30's database, working build): commit c8d5c00's flow with the compares of the stored owners registered in P2, a patch that is not committed; ``make check-loop-eco1`` -0.639 ns
+     - -1.740 (slow, extracted views)
+     - -472.3 (slow, extracted views)
+     - not timed
+     - not timed
+     - 0
+     - 0 (router)
+     - 3,333,614 (cells and macros, final)
+     - :doc:`eco_routed_sizing`
+   * - 35
+     - sign-off (first change after freeze on run 32's database, commit c8d5c00: the change's cells sized on the extracted parasitics in the routed fix, working build); sign-off ended by the out-of-memory killer during DRC, 26 passed, slack open, no verdict; figures of the first change. The second change on it: -1.683 ns at the slow corner (TNS -426.1 ns), 215 cells and 8 diodes added
+     - -1.640 (slow, extracted)
+     - -393.7 (slow, extracted)
+     - 22.49 (slow, extracted)
+     - +0.049 (fast, extracted)
+     - 0
+     - 0 (router); DRC deck not run to the end
+     - 3,333,153 (cells and macros, final)
+     - :doc:`eco_routed_sizing`

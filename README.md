@@ -10,39 +10,42 @@ flat in IHP SG13G2 with 14 SRAM macros.
 
 ![Routed layout](runs/routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 10af505. `make signoff` ran on a clean clone of that commit with an empty
-HOME (run 30, 4 h 16 min, 15,385 s, on 26 December 2026), rebuilt the base from the RTL, built both
-changes after freeze on it, and signed off each level. The base, the first change and the second
-change came out equal to runs 12, 21 and 28. This declaration replaces the two before it: at
-commit ae662ab (runs 12 to 14, `runs/release_1_0.rst`), whose two changes failed six and five
-sign-off checks, and at commit ee8c90d (run 29, `runs/clean_checkout_run29.rst`), whose second
-change failed the clock slew check. The verdict per level:
+Release 1.1 is commit 000f3ea. `make signoff` ran on a clean clone of that commit with an empty
+HOME (run 33, 4 h 55 min, 17,682 s, on 26 December 2026), rebuilt the base from the RTL, built both
+changes after freeze on it, and signed off each level. The base came out equal to run 12, and both
+changes equal to run 32's working build. It carries the owner compares ahead of the state select,
+the removal of strings of repair buffers and the routed fix's diodes by hand (runs 31 and 32
+below). This declaration replaces release 1.0 at commit 10af505 (run 30,
+`runs/clean_checkout_run30.rst`), whose changes read -2.531 and -2.545 ns, and the two before it,
+at commits ae662ab (`runs/release_1_0.rst`) and ee8c90d (`runs/clean_checkout_run29.rst`). The
+verdict per level:
 
 | Level | Verdict |
 |---|---|
 | Base (run 12's figures) | SIGNOFF PASS: 28 checks passed, `signoff/pending` empty; the project's checks that it runs passed (clock insertion and skew, state loop's reserve at +1.787 ns, scan flush, four-state reset, size) |
-| First change after freeze (occupancy eviction; run 21's figures) | not signed off. SIGNOFF OPEN: 27 passed; open slack (func setup -2.531 ns at the slow corner, TNS -888.2 ns) and goals (2,612 cells added against 300), each under its row of `signoff/pending`. The project's checks: clock insertion and skew, scan flush and four-state reset pass; state loop -1.329 ns and size (2,650 with diodes) fail |
-| Second change after freeze (quota-refusal flags), on the first (run 28's figures) | not signed off. SIGNOFF OPEN: 28 passed, clocks among them; open slack (func setup -2.545 ns at the slow corner, TNS -906.9 ns, the first change's worst path), under its row of `signoff/pending`. The project's checks: clock insertion and skew, scan flush, four-state reset and size (241 with diodes, against 300) pass; state loop -1.348 ns fails |
+| First change after freeze (occupancy eviction; run 32's figures) | not signed off. SIGNOFF OPEN: 27 passed; open slack (func setup -1.672 ns at the slow corner, TNS -460.0 ns) and goals (2,762 cells added against 300), each under its row of `signoff/pending`. The project's checks: clock insertion and skew, scan flush and four-state reset pass; state loop -0.712 ns and size (2,798 with diodes) fail |
+| Second change after freeze (quota-refusal flags), on the first (run 32's figures) | not signed off. SIGNOFF OPEN: 28 passed, clocks and goals among them; open slack (func setup -1.895 ns at the slow corner, TNS -580.0 ns, the first change's path to `address_compare.writeback_line[11]`), under its row of `signoff/pending`. The project's checks: clock insertion and skew, scan flush, four-state reset and size (225 with diodes, against 300) pass; state loop -0.857 ns fails |
 
 The lock check reads N/A in a checkout that has no locked limits beside it; in this repository
 the copied limits match the lock. `runs/signoff.csv` holds the base's figures, written by `signoff
-run --record` in the clean-checkout run of commit 3c3527d (the release run gave the same figures), and
-those of run 32 for both revisions. At commit 10af505 it holds run 21's for the first revision and
-run 26's for the second.
+run --record` in the clean-checkout run of commit 3c3527d (the release runs gave the same figures),
+and run 32's for both revisions, which run 33 repeated; run 35's sign-off runs have not written
+theirs.
 The table gives the targets of the specification against what was measured for the base, and the
 run that measured it. Runs are listed in `runs/index.rst`; run 12 is recorded in
-`runs/route_fix.rst`, the release run in `runs/clean_checkout_run30.rst`, and the runs of the
-earlier declarations in `runs/clean_checkout_run29.rst` and `runs/release_1_0.rst`.
+`runs/route_fix.rst`, the release run in `runs/clean_checkout_run33.rst`, and the runs of the
+earlier declarations in `runs/clean_checkout_run30.rst`, `runs/clean_checkout_run29.rst` and
+`runs/release_1_0.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow corner, 5% OCV, 250 ps uncertainty | no negative slack | WNS +0.115 ns, TNS 0 | run 12, release 1.0 sign-off |
-| Setup, func, typical and fast corners | no negative slack | +1.725 ns and +2.498 ns | run 12, release 1.0 sign-off |
-| Setup, shift, slow corner | no negative slack | +22.64 ns | run 12, release 1.0 sign-off |
-| Hold, both modes, every corner | no negative slack | +0.124 ns slow, +0.080 ns typical, +0.023 ns fast | run 12, release 1.0 sign-off |
-| Slew, capacitance and fanout | Liberty's limits | every limit met at every corner; worst SRAM input slew 0.529 ns against 0.595 ns | run 12, release 1.0 sign-off |
+| Setup, func, slow corner, 5% OCV, 250 ps uncertainty | no negative slack | WNS +0.115 ns, TNS 0 | run 12, release 1.1 sign-off |
+| Setup, func, typical and fast corners | no negative slack | +1.725 ns and +2.498 ns | run 12, release 1.1 sign-off |
+| Setup, shift, slow corner | no negative slack | +22.64 ns | run 12, release 1.1 sign-off |
+| Hold, both modes, every corner | no negative slack | +0.124 ns slow, +0.080 ns typical, +0.023 ns fast | run 12, release 1.1 sign-off |
+| Slew, capacitance and fanout | Liberty's limits | every limit met at every corner; worst SRAM input slew 0.529 ns against 0.595 ns | run 12, release 1.1 sign-off |
 | State-loop setup slack at the slow corner | at least 1.0 ns | 1.787 ns, with 21,224 free sites (38,509 um2) within 50 um of the loop | run 12, `make check-loop` |
 | Read-hit latency | at most 7 cycles | 7 | bench, test=workload |
 | Read-hit throughput | 1.92 GB/s | 1.920 GB/s | bench, test=workload |
@@ -50,15 +53,15 @@ earlier declarations in `runs/clean_checkout_run29.rst` and `runs/release_1_0.rs
 | Core clock skew, every sink | at most 0.6 ns | 0.543 ns slow, 0.373 ns typical, 0.272 ns fast | run 12, `make check-clock` |
 | Utilization at the floorplan | 46% | 46.12% | run 12, `make check-size` |
 | Cells as placed | about 31,000 in the requirements; 69,500 within 10% in the specification's corrected plan | 69,552 after detailed placement, 78,475 in the final database | run 12, `make check-size` and sign-off |
-| Die area | at most 6,000,000 um2 | 5,955,395 um2 (2,978.8 by 1,999.3 um) | run 12, release 1.0 sign-off |
-| Static IR drop per rail | at most 3% | 0.104% on VDD (1.25 mV), 0.101% on VSS (1.22 mV), fed at the 2,034 points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes | run 12, release 1.0 sign-off |
-| Power on the workload | | 122.6 mW | run 12, release 1.0 sign-off |
+| Die area | at most 6,000,000 um2 | 5,955,395 um2 (2,978.8 by 1,999.3 um) | run 12, release 1.1 sign-off |
+| Static IR drop per rail | at most 3% | 0.104% on VDD (1.25 mV), 0.101% on VSS (1.22 mV), fed at the 2,034 points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes | run 12, release 1.1 sign-off |
+| Power on the workload | | 122.6 mW | run 12, release 1.1 sign-off |
 | Global route overflow | none | 0 | run 12 |
-| DRC and LVS | clean | 0 DRC violations (862 rules), LVS passes | run 12, release 1.0 sign-off |
+| DRC and LVS | clean | 0 DRC violations (862 rules), LVS passes | run 12, release 1.1 sign-off |
 | Scan chains | 8 on clk within 5%, 1 on hclk | 1,383 flops on each of chains 0 to 7, 452 on chain 8; flush passes on the routed netlist | run 12, `make check-scan` |
 | No control output unknown after reset | four-state simulation | passes on the routed netlist | run 12, `make check-reset` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | run 12, release 1.0 sign-off |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | run 12, release 1.0 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | run 12, release 1.1 sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | run 12, release 1.1 sign-off |
 
 Die 2,978.8 by 1,999.3 um, core 2,938.6 by 1,954.3 um. The clock figures come from the project's
 own script over every register and SRAM clock pin on the extracted hand-off views; sign-off's own
@@ -122,7 +125,7 @@ Both changes were first built and signed off in the clean-checkout run of commit
 first on run 12's routed database and the second on the first's. Neither revision was signed
 off. The figures below are that run's; `runs/release_1_0.rst` has the worst paths, the pictures and
 the causes. The sections that follow give the runs since, and the release section above gives
-run 30.
+run 33.
 
 | Item | First change, run 13 | Second change on the first, run 14 |
 |---|---|---|
@@ -337,7 +340,7 @@ row. DRC then ran alone. `runs/eco_second_change_run21.rst` has the figures.
 Run 30 is `make signoff` on a clean clone of commit 10af505, which carries commit c02c22c. It
 rebuilt the base, the first change and the second change with the figures of runs 12, 21 and 28,
 and the second change passed the clock checks in a complete sign-off: SIGNOFF OPEN, 28 passed,
-open slack alone. It is the release run; `runs/clean_checkout_run30.rst` has its figures and run
+open slack alone. It was the run of release 1.0; `runs/clean_checkout_run30.rst` has its figures and run
 times.
 
 ### Runs 31 and 32
@@ -349,8 +352,8 @@ setup-repair buffers that this build left, each buffer driving only the next, an
 gives a net that the antenna stage leaves a diode by hand in the routed fix. Runs 31 and 32 build
 the first change on run 30's base database in working builds, run 31 with the compares alone and
 run 32 with all three commits, and run 32 builds the second change on its first. Neither is a
-release run, so release 1.0 keeps the patch and the figures above. `runs/eco_owner_compare.rst`
-has the paths and run times.
+release run; run 33, the run of release 1.1, repeated run 32's figures from a clean checkout.
+`runs/eco_owner_compare.rst` has the paths and run times.
 
 | Item | First change, run 21 | First change, run 31 | First change, run 32 | Second change on it, run 32 |
 |---|---|---|---|---|
@@ -363,38 +366,68 @@ has the paths and run times.
 | Clock insertion and skew, scan flush, four-state reset | pass | pass (2.366 / 1.549 / 1.082 ns, skew 0.550 / 0.374 / 0.273 ns) | pass (2.364 / 1.548 / 1.082 ns, skew 0.550 / 0.374 / 0.273 ns) | pass (2.364 / 1.549 / 1.082 ns, skew 0.547 / 0.372 / 0.272 ns); size passes at 225 with diodes |
 | Sign-off verdict | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals | not signed off. SIGNOFF OPEN, 28 passed, clocks and goals among them; open slack alone |
 
+### Runs 33 to 35
+
+Run 33 is `make signoff` on a clean clone of commit 000f3ea, which carries the owner compares and
+the flow of runs 31 and 32; it is the run of release 1.1 above. `runs/clean_checkout_run33.rst`
+has its figures. It took 4 h 55 min beside the working builds of runs 34 and 35, and gave run 12's
+figures for the base and run 32's for both changes: SIGNOFF PASS, and SIGNOFF OPEN on slack and
+goals and on slack alone.
+
+Commit c8d5c00 sizes the change's own cells once more in the routed fix, on the extracted
+parasitics, with every cell of the revision that the change starts from held, and puts a buffer
+beside each drive-1 cell of that revision that drives the change's cells with over 0.5 ns of slew
+on a failing path. Run 35 is that flow on run 32's database in the working build: only the routed
+fix of the first change ran again, and the second change was built on it. Run 34, a trial in
+another working build, also registered the compares of the stored owners in P2; it moved the worst
+path to another line compare at -1.740 ns, so that patch is not committed. `runs/eco_routed_sizing.rst`
+has both runs, the paths and the stage times.
+
+| Item | First change, run 32 | First change, run 35 | Second change on it, run 32 | Second change on it, run 35 |
+|---|---|---|---|---|
+| Cells added (routed fix's buffers among them) and diodes; moved; removed | 2,762 and 36; 0; 1,297 | 2,775 (13) and 36; 0; 1,297; 93 sized | 212 and 13; 0; 55 | 215 (4) and 8; 0; 55; 1 sized |
+| Setup, func, slow (WNS, TNS, endpoints) | -1.672 ns (TNS -460.0 ns, 785) | -1.640 ns (TNS -393.7 ns, 726) | -1.895 ns (TNS -580.0 ns, 801) | -1.683 ns (TNS -426.1 ns, 742) |
+| Hold, slow / typical / fast | +0.118 / +0.084 / +0.049 ns | +0.119 / +0.084 / +0.049 ns | +0.120 / +0.085 / +0.047 ns | +0.120 / +0.085 / +0.049 ns |
+| State macros' port B against the 1.0 ns reserve | -0.712 ns | -0.514 ns | -0.857 ns | -0.584 ns |
+| Clock insertion and skew, scan flush, four-state reset; size | pass; fails (2,798) | pass; fails (2,811) | pass; passes (225) | pass; passes (223) |
+| Sign-off verdict | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals | no verdict: ended by the out-of-memory killer during DRC; 26 passed, slack open | not signed off. SIGNOFF OPEN, 28 passed; open slack alone | no verdict: ended by the out-of-memory killer after its slack check; 12 passed, slack open |
+
 ## Open items
 
 The base passes with nothing pending. The misses of both changes after freeze stand in
-`signoff/pending`, a row each with its figure and cause, as run 32 measured them. Release 1.0 keeps
-run 21's and run 28's figures, which the table of its section gives. Beyond them:
+`signoff/pending`, a row each with its figure and cause, as run 35 measured them. Release 1.1 has
+run 33's figures, which the table of its section gives. Beyond them:
 
-- Neither change after freeze is signed off. With the owner compares ahead of the state select and
-  no strings of repair buffers, the first change reads -1.672 ns of setup slack at its worst
-  register, `state_loop.written_1[7]`, and -0.712 ns at the state macros' port B, where the
-  reserve asks for +1.0 ns (run 32). Run 21 read -2.531 and -1.329 ns. What is left is the change's logic behind the
-  base's decoded state, where a base `inv_1` that keeps its size and a new `buf_2` each drive about
-  150 fF, and the registers whose enable the uncached WRITE changes, which the locator still
-  rebuilds whole (`address_compare.writeback_line`, -1.640 ns). Its cell budget is open too (2,762
-  against 300). The ways of building it that were tried are in `runs/eco_first_change_trials.rst`,
-  with two trials that gained nothing: rebuilding the points left after the cuts from the edited
-  database (`locate.py --reuse-edited`), and removing strings of repair buffers before the owner
-  compares, when repair had left a single string of two.
-- The second change carries the first change's misses. Built on run 32's first, it reads -1.895
-  ns at the slow corner, 0.22 ns under the first change alone, because it adds a load each to
-  `_090936_` and `_118596_`, small cells of the base on the first change's path to
-  `address_compare.writeback_line`, which keep their size. It adds 212 cells and 13 diodes, within
-  its goal of 300, and its sign-off is open on slack alone (SIGNOFF OPEN, 28 passed). Its clock
-  slew passes with the spacing beside clock wires, and no antenna net is left (runs 26, 28 and
-  32). With the spacing only beside clock wires, its two detailed routes took 1,532 s against 431
-  s for one route without it (run 28).
-- Runs 31 and 32 are working builds. No clean-checkout `make signoff` has run on commit c2586d2 or
-  later, so no release carries them yet. Such a run takes about 4 h 15 min on this machine.
-- Run 30 (commit 10af505) is the release run, and the first whose sign-off of the second change
-  with the spacing ran to its verdict: run 28's sign-off of the same revision was ended during DRC. Such a run takes about 4 h
-  15 min on this machine. Four runs at once exceed the machine's 47 GB: a sign-off takes up to
-  10.7 GB beside its DRC runs. Run 28's sign-off, beside run 29's, was ended by the out-of-memory
-  killer during DRC, which then ran alone.
+- Neither change after freeze is signed off. With the owner compares ahead of the state select,
+  no strings of repair buffers and the change's cells sized on the extracted parasitics, the first
+  change reads -1.640 ns of setup slack at its worst register, `address_compare.writeback_line[11]`,
+  and -0.514 ns at the state macros' port B, where the reserve asks for +1.0 ns (run 35). Run 21
+  read -2.531 and -1.329 ns, run 32 -1.672 and -0.712 ns. The worst path is deep rather than weak:
+  from the state macro's read register through the change's compare of the stored owner and 37
+  more cells, most of them at drive 2 or more, into a register whose enable the uncached WRITE
+  changes and which the locator rebuilds whole. Registering the stored owners' compares in P2
+  (run 34, a trial) moved the miss to a line compare on another path of the same depth. Its cell
+  budget is open too (2,775 and 36 diodes against 300). The ways of building it that were tried
+  are in `runs/eco_first_change_trials.rst`, with two trials that gained nothing: rebuilding the
+  points left after the cuts from the edited database (`locate.py --reuse-edited`), and removing
+  strings of repair buffers before the owner compares, when repair had left a single string of two.
+- The second change carries the first change's misses. Built on run 35's first, it reads -1.683 ns
+  at the slow corner, on the first change's path to `address_compare.writeback_line[11]`, started
+  from a bypass register of the base on 83 fF. It adds 215 cells and 8 diodes, within its goal of
+  300. Its clock slew passes with the spacing beside clock wires, and no antenna net is left (runs
+  26, 28, 32 and 35). With the spacing only beside clock wires, its two detailed routes took 1,532
+  s against 431 s for one route without it (run 28).
+- Runs 34 and 35 are working builds. No clean-checkout `make signoff` has run on commit c8d5c00 or
+  later, so no release carries the sizing in the routed fix yet.
+- Run 35's sign-off runs beside run 33 were ended by the out-of-memory killer, four times in all, so neither revision of run 35 has a verdict yet. The
+  DRC processes of a sign-off run outlive it when the killer ends its parent, and hold their memory
+  until they are ended by hand.
+- Run 33 (commit 000f3ea) is the release run of release 1.1. Run 30 (commit 10af505), of release
+  1.0, was the first whose sign-off of the second change with the spacing ran to its verdict: run
+  28's sign-off of the same revision was ended during DRC. Such a run takes about 4 h 15 min on
+  this machine alone, and took 4 h 55 min beside two working builds (run 33). A sign-off takes up
+  to 10.7 GB beside its DRC runs, and more than three at once, or two beside a change's build,
+  exceed the machine's 47 GB.
 - The routed fix of a change buffers a net over its slew limit on the free place nearest its
   driver. A driver in a full channel between macros has none within 100 um, as run 17's
   `_118447_` had none; the stage then lists the net as left. Runs 18 to 27 had no such net.
@@ -405,9 +438,9 @@ run 21's and run 28's figures, which the table of its section gives. Beyond them
   the three hold misses that the flow's own timing sees, but made setup -0.258 ns and the tag
   macros' input slew 1.16 ns.
 - The hand-off (`make handoff`, `make handoff-eco1`, `make handoff-eco2`) is not part of `make
-  signoff`. It was built for the three levels of run 30 from that run's clean-checkout build after
-  its sign-off (8 stages each; the three at once took 406, 417 and 423 s), as for run 29 (386,
-  435 and 412 s, one after another) and for run 28's second change in its working build (497 s):
+  signoff`. It was built for the three levels of run 33 from that run's clean-checkout build after
+  its sign-off (8 stages each; the three at once took 433, 446 and 448 s), as for run 30 (406, 417
+  and 423 s), for run 29 (386, 435 and 412 s, one after another) and for run 28's second change in its working build (497 s):
   GDS, netlist, LEF, SPEF and Liberty for each corner, the standalone SDC of each mode and the
   pin table.
 - In a working build the patched copies take the checkout's `signoff/` only when their sources
