@@ -7,7 +7,7 @@ the routed base and the second on the first, signed off each level and ran the p
 on each. It took 4 h 55 min (17,682 s), with a largest resident set of 10.2 GB. Commit 000f3ea carries the
 owner compares ahead of the state select and the removal of strings of repair buffers (commit
 c2586d2), and the routed fix's diodes by hand (commit d28daae), which runs 31 and 32 built in
-working builds. Working builds of runs 34 and 35 ran beside it, and two of run 35's sign-off
+working builds. Working builds of runs 34 and 35 ran beside it, and four of run 35's sign-off
 runs were ended by the out-of-memory killer; none of run 33's processes was.
 
 Verdicts

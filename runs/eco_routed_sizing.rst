@@ -75,12 +75,13 @@ went from -1.672 ns (TNS -460.1 ns) to -1.655 ns (TNS -401.0 ns) before the buff
 cells of the start took a buffer, among them ``_119151_``, and the fix placed one diode; no hold
 delay cell and no router violation. The fix took 1,296 s against 713 s on run 32.
 
-The first change's sign-off run of run 35 was ended twice by the out-of-memory killer, beside the
-clean-checkout run 33 and this build's second change: the first time after its frozen check, the
-second time during DRC, with every other check run. Its DRC processes ran on after their parent was
-killed and were ended by hand. Before the second end every check but DRC and goals had run: 26 passed, among them
-equivalence, frozen, clocks, electrical, LVS, bench, mutants and coverage, and slack was open.
-A third run with 3 cores was started after run 33 ended; its verdict is not in this record.
+The first change's sign-off run of run 35 was ended three times by the out-of-memory killer, beside
+the clean-checkout run 33 and this build's second change: once after its frozen check, and twice
+during DRC. Its DRC processes ran on after their parent was killed and were ended by hand. A fourth
+run, on 3 cores, started before run 33 ended and ran to its verdict in 1 h 55 min:
+``SIGNOFF OPEN ucluelet_llc_eco1 (not signed off): 27 passed; open: slack, goals``, with
+equivalence, frozen, clocks, DRC (0 of 862 rules) and LVS passing. Its goal line reads 2,775
+cells added against 300.
 
 .. list-table::
    :header-rows: 1
@@ -137,9 +138,9 @@ A third run with 3 cores was started after run 33 ended; its verdict is not in t
      - pass (2.364 / 1.549 / 1.082 ns, skew 0.549 / 0.373 / 0.273 ns), pass (8 chains of 1,393 to 1,395 and 460 on hclk), pass, pass (223 with diodes)
    * - Sign-off verdict
      - not signed off. SIGNOFF OPEN, 27 passed; open slack and goals
-     - no verdict: the run was ended by the out-of-memory killer during DRC; 26 passed, slack open
+     - not signed off. SIGNOFF OPEN, 27 passed; open slack and goals
      - not signed off. SIGNOFF OPEN, 28 passed; open slack alone
-     - no verdict: the run was ended by the out-of-memory killer after its slack check; 12 passed, slack open
+     - not signed off. SIGNOFF OPEN, 28 passed, clocks and goals among them; open slack alone
    * - Cell and macro area of the final database (``report_design_area``)
      - 3,332,412 um2
      - 3,333,153 um2
@@ -165,10 +166,10 @@ The second change built on it reads -1.683 ns, 0.21 ns better than on run 32's f
 the same path started from ``state_loop.written_1[25]``, a bypass register of the base on 83 fF,
 through the change's compare of that register's owner. Its routed fix sized one cell, since
 every cell of the first change is held there, and buffered four cells of the first revision.
-Its sign-off run was ended by the out-of-memory killer after the slack check, with 12 checks
-passed, equivalence, frozen and electrical among them; the project's checks ran and passed but the
-state loop (-0.584 ns). A second run was started after run 33 ended; its verdict is not in this
-record.
+Its first sign-off run was ended by the out-of-memory killer after the slack check. A second run,
+on 4 cores, started as run 33 was ending and ran to its verdict in 1 h 31 min: ``SIGNOFF OPEN ucluelet_llc_eco2
+(not signed off): 28 passed; open: slack``, with equivalence, frozen, clocks, goals, DRC and LVS
+passing. The project's checks passed but the state loop (-0.584 ns).
 
 Stages of the second change took 150 s to locate, 2,304 s for the edits with the spacing session,
 758 s for antennas (one round, 8 diodes), 777 s for the routed fix and 17 s to finish, beside run

@@ -361,12 +361,12 @@ propagated, and hold is the worse of the slow and fast corners.
      - 3,333,614 (cells and macros, final)
      - :doc:`eco_routed_sizing`
    * - 35
-     - sign-off (first change after freeze on run 32's database, commit c8d5c00: the change's cells sized on the extracted parasitics in the routed fix, working build); sign-off ended by the out-of-memory killer during DRC, 26 passed, slack open, no verdict; figures of the first change. The second change on it: -1.683 ns at the slow corner (TNS -426.1 ns), 215 cells and 8 diodes added
+     - sign-off (first change after freeze on run 32's database, commit c8d5c00: the change's cells sized on the extracted parasitics in the routed fix, working build); SIGNOFF OPEN on slack and goals (after three runs ended by the out-of-memory killer); figures of the first change. The second change on it: SIGNOFF OPEN on slack alone, -1.683 ns at the slow corner (TNS -426.1 ns), 215 cells and 8 diodes added
      - -1.640 (slow, extracted)
      - -393.7 (slow, extracted)
      - 22.49 (slow, extracted)
      - +0.049 (fast, extracted)
      - 0
-     - 0 (router); DRC deck not run to the end
+     - 0 (router and DRC deck)
      - 3,333,153 (cells and macros, final)
      - :doc:`eco_routed_sizing`

@@ -31,8 +31,7 @@ verdict per level:
 The lock check reads N/A in a checkout that has no locked limits beside it; in this repository
 the copied limits match the lock. `runs/signoff.csv` holds the base's figures, written by `signoff
 run --record` in the clean-checkout run of commit 3c3527d (the release runs gave the same figures),
-and run 32's for both revisions, which run 33 repeated; run 35's sign-off runs have not written
-theirs.
+and run 35's for both revisions. At commit 000f3ea it holds run 32's, which run 33 repeated.
 The table gives the targets of the specification against what was measured for the base, and the
 run that measured it. Runs are listed in `runs/index.rst`; run 12 is recorded in
 `runs/route_fix.rst`, the release run in `runs/clean_checkout_run33.rst`, and the runs of the
@@ -390,7 +389,7 @@ has both runs, the paths and the stage times.
 | Hold, slow / typical / fast | +0.118 / +0.084 / +0.049 ns | +0.119 / +0.084 / +0.049 ns | +0.120 / +0.085 / +0.047 ns | +0.120 / +0.085 / +0.049 ns |
 | State macros' port B against the 1.0 ns reserve | -0.712 ns | -0.514 ns | -0.857 ns | -0.584 ns |
 | Clock insertion and skew, scan flush, four-state reset; size | pass; fails (2,798) | pass; fails (2,811) | pass; passes (225) | pass; passes (223) |
-| Sign-off verdict | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals | no verdict: ended by the out-of-memory killer during DRC; 26 passed, slack open | not signed off. SIGNOFF OPEN, 28 passed; open slack alone | no verdict: ended by the out-of-memory killer after its slack check; 12 passed, slack open |
+| Sign-off verdict | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals | not signed off. SIGNOFF OPEN, 28 passed; open slack alone | not signed off. SIGNOFF OPEN, 28 passed, clocks and goals among them; open slack alone |
 
 ## Open items
 
@@ -419,9 +418,10 @@ run 33's figures, which the table of its section gives. Beyond them:
   s against 431 s for one route without it (run 28).
 - Runs 34 and 35 are working builds. No clean-checkout `make signoff` has run on commit c8d5c00 or
   later, so no release carries the sizing in the routed fix yet.
-- Run 35's sign-off runs beside run 33 were ended by the out-of-memory killer, four times in all, so neither revision of run 35 has a verdict yet. The
-  DRC processes of a sign-off run outlive it when the killer ends its parent, and hold their memory
-  until they are ended by hand.
+- Run 35's sign-off runs beside run 33 were ended by the out-of-memory killer four times in all,
+  and ran to their verdicts in later runs on 3 and 4 cores, which overlapped only the end of run 33. The DRC processes of a
+  sign-off run outlive it when the killer ends its parent, and hold their memory until they are
+  ended by hand.
 - Run 33 (commit 000f3ea) is the release run of release 1.1. Run 30 (commit 10af505), of release
   1.0, was the first whose sign-off of the second change with the spacing ran to its verdict: run
   28's sign-off of the same revision was ended during DRC. Such a run takes about 4 h 15 min on
