@@ -31,6 +31,19 @@ BACK_OPENROAD_PYTHON = taskset -c $(BACK_CPUS) $(OPENROAD_PYTHON)
 ECO_GLOBAL_PLACE = 1
 ECO_GLOBAL_DENSITY = 0.95
 
+# Both spreads are timing-driven: at each of the placer's steps a virtual
+# repair finds the worst paths, whose nets then weigh more, and every change
+# of that repair is taken back (-keep_resize_below_overflow 0), so the base
+# keeps its cells. With -skip_io the placer ran no timing-driven step, so the
+# option is left out then; the ports are placed already and stay. On run 32's
+# database the first change's legalised placement read -1.171 ns against
+# -1.452 ns and the state loop -0.09 ns against -0.29 ns (trial runs 40 and 37).
+# In the session that makes the change, the spread lost the wires of 3,494 of
+# 78,734 routed nets, more than the 2,602 that the change touches (runs 41 and
+# 42), so it runs on a copy in a session of its own (flow/eco/spread.py), and
+# the stage stops if a spread loses any wire.
+ECO_TIMING_DRIVEN = 1
+
 # The spread of the repaired logic is undone where it costs more slow-corner
 # setup than this, in ns. It cost the first change 0.19 ns on run 21, where it
 # is kept, and the second change 2.75 ns on run 23, whose new flops lay far
@@ -113,10 +126,11 @@ eco1 eco2: %: %-source
 	    --synth $(ECO_BUILD)/$@/synth.json --generic-old $(ECO_BUILD)/$@/generic_before.json \
 	    --generic-new $(ECO_BUILD)/$@/generic_after.json --prefix $@ --work $(ECO_BUILD)/$@/proofs \
 	    --edits $(ECO_BUILD)/$@/edits.json'
-	@BUILD=$(ECO_BUILD)/$@ $(STAGE) apply --after locate --inputs $(BACK_COMMON) flow/eco/apply.py flow/eco/spacing.py \
+	@BUILD=$(ECO_BUILD)/$@ $(STAGE) apply --after locate --inputs $(BACK_COMMON) flow/eco/apply.py flow/eco/spread.py flow/eco/spacing.py \
 	  --outputs $(ECO_BUILD)/$@/10_detail.odb -- sh -c '\
 	  env BACK=$(ECO_BUILD)/$@ ECO_START_ODB=$(ECO_START_$@) ECO_EDITS=$(ECO_BUILD)/$@/edits.json \
 	    ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) ECO_GLOBAL_PLACE=$(ECO_GLOBAL_PLACE) ECO_GLOBAL_DENSITY=$(ECO_GLOBAL_DENSITY) \
+	    ECO_TIMING_DRIVEN=$(ECO_TIMING_DRIVEN) \
 	    ECO_SPREAD_LOSS=$(ECO_SPREAD_LOSS) ECO_REMOVE_STRINGS=$(ECO_REMOVE_STRINGS) $(ECO_OPENROAD_PYTHON) flow/eco/apply.py && \
 	  env BACK=$(ECO_BUILD)/$@ ECO_ROUTE_SPACING=$(ECO_ROUTE_SPACING_$@) ECO_SPACING_RUN=$(ECO_SPACING_RUN) \
 	    $(ECO_OPENROAD_PYTHON) flow/eco/spacing.py'

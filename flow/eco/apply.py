@@ -3,6 +3,7 @@ import bisect
 import json
 import os
 import re
+import subprocess
 import time
 
 import odb
@@ -629,8 +630,61 @@ for inst in block.getInsts():
         held.append(inst)
 # Where asked for, the global placer spreads the new logic among the held
 # cells first, from the places above
+# The spreads are timing-driven where asked for (ECO_TIMING_DRIVEN): the placer's
+# repair at each step is virtual and taken back, so no cell of the base changes,
+# but in this session it lost the wires of 3,494 of 78,734 routed nets (run 42).
+# So the spread runs on a copy of the database in a session of its own
+# (flow/eco/spread.py), only the places of the cells that it moved come back,
+# and a spread that loses any wire stops the stage.
+spread_steps = []
+
+
+def routed_nets():
+    return sum(1 for net in block.getNets() if net.getWire() is not None)
+
+
+def spread():
+    wired = routed_nets()
+    spread_places()
+    lost = wired - routed_nets()
+    if lost:
+        raise SystemExit(f"the spread lost the wires of {lost} of {wired} routed nets")
+
+
+def spread_places():
+    density = os.environ.get("ECO_GLOBAL_DENSITY", "0.7")
+    if os.environ.get("ECO_TIMING_DRIVEN") != "1":
+        tcl(f"global_placement -skip_initial_place -skip_io -density {density}")
+        return
+    copy = os.path.join(back, "spread.odb")
+    places_file = os.path.join(back, "spread.json")
+    for path in (copy, places_file):
+        if os.path.exists(path):
+            os.remove(path)
+    design.writeDb(copy)
+    command = ["openroad", "-python", "-no_init", "-exit", "-threads", tcl("thread_count").strip(),
+               "flow/eco/spread.py"]
+    child = subprocess.run(command, env={**os.environ, "SPREAD_ODB": copy, "SPREAD_PLACES": places_file},
+                           stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    print(child.stdout, flush=True)
+    if child.returncode != 0 or not os.path.exists(places_file):
+        raise SystemExit(f"the spread's session failed with status {child.returncode}")
+    places = json.load(open(places_file))
+    moved_back = 0
+    for name, (x, y) in places.items():
+        inst = block.findInst(name)
+        if inst is None or inst.getPlacementStatus() != "PLACED":
+            raise SystemExit(f"the spread moved {name}, which is not a placed cell of this session")
+        inst.setLocation(x, y)
+        moved_back += 1
+    steps = child.stdout.count("GPL-0100")
+    spread_steps.append(steps)
+    print(f"spread: {moved_back} cells placed from the copy, {steps} timing-driven steps", flush=True)
+    os.remove(copy)
+
+
 if os.environ.get("ECO_GLOBAL_PLACE") == "1":
-    tcl(f"global_placement -skip_initial_place -skip_io -density {os.environ.get('ECO_GLOBAL_DENSITY', '0.7')}")
+    spread()
     step("global placement of the new logic with every other cell held")
 tcl("detailed_placement")
 for inst in held:
@@ -780,7 +834,7 @@ if os.environ.get("ECO_GLOBAL_PLACE") == "1":
     places = {inst.getName(): inst.getLocation() for inst in created}
     for inst in flops_held:
         inst.setPlacementStatus("LOCKED")
-    tcl(f"global_placement -skip_initial_place -skip_io -density {os.environ.get('ECO_GLOBAL_DENSITY', '0.7')}")
+    spread()
     for inst in flops_held:
         inst.setPlacementStatus("PLACED")
     step("global placement of the repaired logic with every other cell held")
@@ -855,7 +909,7 @@ for round_number in range(2, rounds + 1):
                       if inst.getName() in flop_names and inst.getPlacementStatus() == "PLACED"]
         for inst in flops_held:
             inst.setPlacementStatus("LOCKED")
-        tcl(f"global_placement -skip_initial_place -skip_io -density {os.environ.get('ECO_GLOBAL_DENSITY', '0.7')}")
+        spread()
         for inst in flops_held:
             inst.setPlacementStatus("PLACED")
         step(f"round {round_number}: global placement of the repaired logic with every other cell held")
@@ -881,7 +935,7 @@ if os.environ.get("ECO_TRIAL") == "1":
     if not loop_slack:
         raise SystemExit("no slack in the state loop's report")
     trial = {"cells_added": len(created), "logic_added": len(edits["added_cells"]),
-             "repair_added": len(repaired), "estimated_slack": repair_slack,
+             "repair_added": len(repaired), "estimated_slack": repair_slack, "spread_steps": spread_steps,
              "state_loop_slack": float(loop_slack[0])}
     with open(os.path.join(reports, "trial.json"), "w") as handle:
         json.dump(trial, handle, indent=1)
@@ -936,6 +990,7 @@ summary = {
     "logic_added": len(edits["added_cells"]),
     "flops_added": len(edits["new_flops"]),
     "repair_added": len(repaired),
+    "spread_steps": spread_steps,
     "base_cells_restored": restored,
     "estimated_slack": repair_slack,
     "cells_moved": len(moved),
