@@ -370,3 +370,83 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (router and DRC deck)
      - 3,333,153 (cells and macros, final)
      - :doc:`eco_routed_sizing`
+   * - 36
+     - release run: ``make signoff`` from a clean checkout of commit 4eab76b; base SIGNOFF PASS (run 12's figures), first change SIGNOFF OPEN on slack and goals (run 35's figures), second change in its sign-off's DRC when this was written (its other figures equal run 35's); no release declared on it; figures of the first change
+     - -1.640 (slow, extracted)
+     - -393.7 (slow, extracted)
+     - 22.49 (slow, extracted)
+     - +0.049 (fast, extracted)
+     - not reported (incremental route)
+     - 0 (router and DRC deck)
+     - 3,333,153 (cells and macros, final, first change)
+     - :doc:`clean_checkout_run36`
+   * - 37
+     - trial, stopped after the legaliser (first change after freeze on run 32's database, the edit list of run 35): commit 4eab76b's flow; state loop -0.29 ns
+     - -1.452 (slow, placement parasitics)
+     - not recorded
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`eco_timing_driven_spread`
+   * - 38
+     - trial as run 37, with the change synthesized by ABC's ``map -r`` (3,993 logic cells); state loop -1.16 ns
+     - -2.304 (slow, placement parasitics)
+     - not recorded
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`eco_timing_driven_spread`
+   * - 39
+     - trial as run 37, with timing-driven spreads and ``-skip_io``: no timing-driven step ran; state loop -0.29 ns
+     - -1.452 (slow, placement parasitics)
+     - not recorded
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`eco_timing_driven_spread`
+   * - 40
+     - trial as run 37, with timing-driven spreads without ``-skip_io``; state loop -0.09 ns
+     - -1.171 (slow, placement parasitics)
+     - not recorded
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`eco_timing_driven_spread`
+   * - 41
+     - run 40's flow in run 35's working build: the spread in the session that makes the change left none of the touched nets with a wire; ended in detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - not recorded
+     - not recorded
+     - :doc:`eco_timing_driven_spread`
+   * - 42
+     - trial as run 40, with a count of routed nets around each spread: the count stopped the stage after the first spread (3,494 of 78,734 routed nets lost their wires)
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - :doc:`eco_timing_driven_spread`
+   * - 43
+     - working build (first change after freeze on run 32's database, commit cc4bdd4: both spreads timing-driven, each in a session of its own on a copy of the database); sign-off run in DRC when this was written, slack open; ``make check-loop-eco1`` -0.096 ns; the second change was ended at its first spread
+     - -0.964 (slow, extracted)
+     - -121.6 (slow, extracted)
+     - 22.45 (slow, extracted)
+     - +0.039 (fast, extracted)
+     - not reported (incremental route)
+     - 0 (router); DRC deck not finished
+     - 3,332,010 (cells and macros, final)
+     - :doc:`eco_timing_driven_spread`

@@ -391,39 +391,77 @@ has both runs, the paths and the stage times.
 | Clock insertion and skew, scan flush, four-state reset; size | pass; fails (2,798) | pass; fails (2,811) | pass; passes (225) | pass; passes (223) |
 | Sign-off verdict | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals | not signed off. SIGNOFF OPEN, 28 passed; open slack alone | not signed off. SIGNOFF OPEN, 28 passed, clocks and goals among them; open slack alone |
 
+### Runs 36 to 43
+
+Run 36 is `make signoff` on a clean clone of commit 4eab76b, which carries the routed fix's sizing of commit c8d5c00, beside the trials and the working build of runs 37 to 43. It gave run 12's figures for the base (SIGNOFF PASS) and run 35's for the first change (SIGNOFF OPEN on slack and goals, with the same project checks), and was in the second change's sign-off, in DRC, when this was written; `runs/clean_checkout_run36.rst` has what it had given. The hand-off views of the three levels were built from its build. With no verdict for the second change yet, no release is declared on it, and release 1.1 stands.
+
+Runs 37 to 43 look for the cause of the first change's depth. At placement the change's cells and
+its repair's find free sites only among the held cells of the base, and the global placer spread
+them by wire length alone. Runs 37 to 40 are trials on run 32's database, stopped after the
+legaliser: synthesizing the change for depth alone (ABC's `map -r`, run 38) took 3,993 logic
+cells in place of 2,066 and read 0.85 ns worse, and a timing-driven spread (run 40) read -1.171 ns
+against -1.452 ns, and -0.09 ns against -0.29 ns at the state macros' port B. In the session that
+makes the change that spread lost the wires of 3,494 routed nets (runs 41 and 42). Commit
+cc4bdd4 makes both spreads timing-driven (`ECO_TIMING_DRIVEN` in `flow/eco.mk`) and runs them
+on a copy of the database in a session of their own (`flow/eco/spread.py`), and the stage stops if a
+spread loses a wire. Run 43 is that flow on run 32's database in the working build of run 35; it
+built the first change and ended the second at its first spread, to leave memory to run 36.
+`runs/eco_timing_driven_spread.rst` has the trials, the paths and the stage times.
+
+| Item | First change, runs 35 and 36 | First change, run 43 |
+|---|---|---|
+| Cells added (logic, flops, repair; the routed fix's buffers) and diodes; moved; removed | 2,775 (2,066, 80, 616; 13) and 36; 0; 1,297 | 2,758 (2,066, 80, 605; 7) and 17; 0; 1,297 |
+| Slow setup on the extracted parasitics before and after the routed fix's sizing | -1.672 ns (TNS -460.1 ns), -1.655 ns (TNS -401.0 ns) | -1.335 ns (TNS -269.5 ns), -0.956 ns (TNS -127.0 ns) |
+| Setup, func, slow / typical / fast (WNS, TNS, endpoints), sign-off | -1.640 ns (TNS -393.7 ns, 726) / +0.991 / +2.092 ns | -0.964 ns (TNS -121.6 ns, 354) / +1.207 / +2.219 ns |
+| Setup, shift, slow / typical / fast | +22.49 / +25.51 / +27.18 ns | +22.45 / +25.49 / +27.16 ns |
+| Hold, func and shift, slow / typical / fast | +0.119 / +0.084 / +0.049 ns | +0.139 / +0.092 / +0.039 ns |
+| State macros' port B against the 1.0 ns reserve | -0.514 ns | -0.096 ns |
+| Clock insertion and skew, scan flush, four-state reset; size | pass; fails (2,811) | pass (2.373 / 1.557 / 1.087 ns, skew 0.540 / 0.371 / 0.271 ns); fails (2,775) |
+| Sign-off verdict | not signed off. SIGNOFF OPEN, 27 passed; open slack and goals | no verdict: its sign-off run (3 cores, beside run 36) had passed design, size, structure, frozen, placement, equivalence, crossings, antenna, grid, LVS, electrical, parasitics, corners, power, exceptions, clocks, constrained and sdc, with slack open, and was in DRC when this was written |
+
 ## Open items
 
 The base passes with nothing pending. The misses of both changes after freeze stand in
-`signoff/pending`, a row each with its figure and cause, as run 35 measured them. Release 1.1 has
-run 33's figures, which the table of its section gives. Beyond them:
+`signoff/pending`, a row each with its figure and cause, as runs 43 (first change) and 35 and 36 (second change) measured them. Release 1.1 has run 33's figures, which the table of its section gives.
+Beyond them:
 
 - Neither change after freeze is signed off. With the owner compares ahead of the state select,
-  no strings of repair buffers and the change's cells sized on the extracted parasitics, the first
-  change reads -1.640 ns of setup slack at its worst register, `address_compare.writeback_line[11]`,
-  and -0.514 ns at the state macros' port B, where the reserve asks for +1.0 ns (run 35). Run 21
-  read -2.531 and -1.329 ns, run 32 -1.672 and -0.712 ns. The worst path is deep rather than weak:
-  from the state macro's read register through the change's compare of the stored owner and 37
-  more cells, most of them at drive 2 or more, into a register whose enable the uncached WRITE
-  changes and which the locator rebuilds whole. Registering the stored owners' compares in P2
-  (run 34, a trial) moved the miss to a line compare on another path of the same depth. Its cell
-  budget is open too (2,775 and 36 diodes against 300). The ways of building it that were tried
-  are in `runs/eco_first_change_trials.rst`, with two trials that gained nothing: rebuilding the
-  points left after the cuts from the edited database (`locate.py --reuse-edited`), and removing
-  strings of repair buffers before the owner compares, when repair had left a single string of two.
+  no strings of repair buffers, the timing-driven spread and the change's cells sized on the
+  extracted parasitics, the first change reads -0.964 ns of setup slack at its worst register, `state_loop.written_1[7]` (TNS -121.6 ns, 354 endpoints), and -0.096 ns at the state macros'
+  port B, where the reserve asks for +1.0 ns (run 43). Runs 35 and 36 read
+  -1.640 and -0.514 ns, run 32 -1.672 and -0.712 ns, run 21 -2.531 and -1.329 ns. The worst paths
+  are deep rather than weak: from the state macro's read register or `address_compare.op_p3`
+  through the change's compares and over 30 more cells of the change, into registers whose enable
+  the uncached WRITE changes and which the locator rebuilds whole, or on through the base's
+  next-state logic behind a cut into `state_loop.written_1` (run 43); into
+  `address_compare.writeback_line[11]` the base's path from `op_p3` has 18 cells. Registering the stored owners' compares in P2 (run 34, a trial)
+  moved the miss to a line compare on another path of the same depth, and mapping the change for
+  depth alone (run 38) doubled its cells and read worse. Its cell budget is open too (2,758 and 17
+  diodes against 300, run 43). The ways of building it that were tried are in
+  `runs/eco_first_change_trials.rst` and `runs/eco_timing_driven_spread.rst`, with two trials that
+  gained nothing: rebuilding the points left after the cuts from the edited database
+  (`locate.py --reuse-edited`), and removing strings of repair buffers before the owner compares,
+  when repair had left a single string of two.
 - The second change carries the first change's misses. Built on run 35's first, it reads -1.683 ns
   at the slow corner, on the first change's path to `address_compare.writeback_line[11]`, started
-  from a bypass register of the base on 83 fF. It adds 215 cells and 8 diodes, within its goal of
-  300. Its clock slew passes with the spacing beside clock wires, and no antenna net is left (runs
-  26, 28, 32 and 35). With the spacing only beside clock wires, its two detailed routes took 1,532
-  s against 431 s for one route without it (run 28).
-- Runs 34 and 35 are working builds. No clean-checkout `make signoff` has run on commit c8d5c00 or
-  later, so no release carries the sizing in the routed fix yet.
+  from a bypass register of the base on 83 fF (runs 35 and 36). It adds 215 cells and 8 diodes,
+  within its goal of 300. It has not been built on run 43's first change: that build was ended at
+  its first spread, which had taken 1,590 s for 136 logic cells. Its clock slew passes with the
+  spacing beside clock wires, and no antenna net is left (runs 26, 28, 32, 35 and 36). With the
+  spacing only beside clock wires, its two detailed routes took 1,532 s against 431 s for one route
+  without it (run 28).
+- The timing-driven spread takes 16 to 27 minutes a spread in its own session, against under a
+  minute without timing (run 43: 955 and 1,090 s for the first change, 1,590 s for the second's
+  first spread, beside run 36), and the first change's edits took 3,645 s against 1,768 s in run 36. No
+  clean-checkout `make signoff` has run on commit cc4bdd4 or later, so no release carries it
+  yet.
 - Run 35's sign-off runs beside run 33 were ended by the out-of-memory killer four times in all,
-  and ran to their verdicts in later runs on 3 and 4 cores, which overlapped only the end of run 33. The DRC processes of a
+  and ran to their verdicts in later runs on 3 and 4 cores, which overlapped only the end of run 33.
+  Run 43's second change was ended by hand for the same reason beside run 36. The DRC processes of a
   sign-off run outlive it when the killer ends its parent, and hold their memory until they are
   ended by hand.
-- Run 33 (commit 000f3ea) is the release run of release 1.1. Run 30 (commit 10af505), of release
-  1.0, was the first whose sign-off of the second change with the spacing ran to its verdict: run
+- Run 36 (commit 4eab76b) had not ended when this was written; it ran beside runs 37 to 43. Run 33 (commit 000f3ea) is the release run of release 1.1. Run 30
+  (commit 10af505), of release 1.0, was the first whose sign-off of the second change with the spacing ran to its verdict: run
   28's sign-off of the same revision was ended during DRC. Such a run takes about 4 h 15 min on
   this machine alone, and took 4 h 55 min beside two working builds (run 33). A sign-off takes up
   to 10.7 GB beside its DRC runs, and more than three at once, or two beside a change's build,
@@ -438,8 +476,8 @@ run 33's figures, which the table of its section gives. Beyond them:
   the three hold misses that the flow's own timing sees, but made setup -0.258 ns and the tag
   macros' input slew 1.16 ns.
 - The hand-off (`make handoff`, `make handoff-eco1`, `make handoff-eco2`) is not part of `make
-  signoff`. It was built for the three levels of run 33 from that run's clean-checkout build after
-  its sign-off (8 stages each; the three at once took 433, 446 and 448 s), as for run 30 (406, 417
+  signoff`. It was built for the three levels of run 36 from that run's clean-checkout build,
+  8 stages each, once each level was built and while the changes' sign-off runs went on (519, 576 and 530 s), as for run 33 (433, 446 and 448 s, the three at once), run 30 (406, 417
   and 423 s), for run 29 (386, 435 and 412 s, one after another) and for run 28's second change in its working build (497 s):
   GDS, netlist, LEF, SPEF and Liberty for each corner, the standalone SDC of each mode and the
   pin table.
