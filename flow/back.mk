@@ -181,11 +181,27 @@ signoff: views
 	echo "== base: sign-off run and checks ($(SIGNOFF_BASE_LOG))"; cat $(SIGNOFF_BASE_LOG); \
 	exit $$status
 
+# The run compares its main figures with runs/signoff.csv. Once a layout's
+# figures are accepted, `make signoff-record` runs every level again with
+# --record, gathers the changes' rows from their copies, and the file is
+# committed.
+SIGNOFF_RECORD =
 signoff-base: views
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@status=0; \
-	signoff run signoff/ucluelet_llc.toml --out $(SIGNOFF_OUT) --record || status=1; \
+	signoff run signoff/ucluelet_llc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+.PHONY: signoff-record
+signoff-record:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_RECORD=--record || status=1; \
+	for level in $(ECO_LEVELS); do \
+	  grep -v "^$(DESIGN)_$$level," runs/signoff.csv > runs/signoff.csv.new; \
+	  grep "^$(DESIGN)_$$level," $(ECO_BUILD)/$$level/src/runs/signoff.csv >> runs/signoff.csv.new || status=1; \
+	  mv runs/signoff.csv.new runs/signoff.csv; \
+	done; \
 	exit $$status
 
 include flow/handoff.mk

@@ -248,16 +248,15 @@ checks-eco1 checks-eco2: checks-%: check-clock-% check-scan-% check-reset-% chec
 # Sign-off of a revision runs in its patched copy, whose configuration names
 # the copy's design.json and reaches the databases through a link named build.
 # The [frozen] exceptions are written there from the revision's edit list. The
-# run records its figures, as the base's does, in the copy's runs/signoff.csv,
-# which starts as the checkout's. The revision's rows are committed from there
-# by hand, since the base's run writes the checkout's file at the same time.
+# run compares its figures with the copy's runs/signoff.csv, which starts as the
+# checkout's. `make signoff-record` records them there and gathers the rows.
 ECO_SIGNOFF_OUT = $(ECO_ROOT)/signoff/$(DESIGN)_$*
 signoff-run-eco1 signoff-run-eco2: signoff-run-%: %-views
 	@ln -sfn $(ECO_ROOT) $(ECO_BUILD)/$*/src/build
 	@cd $(ECO_BUILD)/$*/src && python3 $(CURDIR)/flow/eco/frozen_table.py $* $(realpath $(ECO_START_$*))
 	@mkdir -p $(dir $(ECO_SIGNOFF_OUT)) $(ECO_BUILD)/$*/src/runs
 	@cp runs/signoff.csv $(ECO_BUILD)/$*/src/runs/signoff.csv
-	cd $(ECO_BUILD)/$*/src && signoff run signoff/$(DESIGN)_$*.toml --out $(ECO_SIGNOFF_OUT) --record
+	cd $(ECO_BUILD)/$*/src && signoff run signoff/$(DESIGN)_$*.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_RECORD)
 
 signoff-eco1 signoff-eco2: signoff-%: %-views
 	@status=0; \

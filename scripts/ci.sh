@@ -19,8 +19,9 @@ step() {
     tail -n 25 "build/ci/$name.log"
 }
 
-# Lock, design description, testbench, coverage and mutants by the sign-off command
-step function signoff run signoff/ucluelet_llc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+# Lock, design description, testbench, coverage and mutants by the sign-off command, with the
+# bench figures held to the record
+step function signoff run signoff/ucluelet_llc.toml --only lock,design,bench,coverage,mutants,record --out build/signoff/function
 
 # Flow through global placement, early sign-off and the floorplan and scan targets
 step flow bash flow/ci.sh
