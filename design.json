@@ -84,7 +84,7 @@
       "+test=reset_fabric +seed=7 +verilator+rand+reset+2",
       "+test=reset_minimum +seed=8 +verilator+rand+reset+2",
       "+test=review_pipeline +seed=9 +verilator+rand+reset+2",
-      "+test=review_coherence +seed=10 +verilator+rand+reset+2",
+      "+test=review_coherence +seed=10 +also=wake_reservation,own_unique_reads,victim_error_address,stray_fill_beat,ahb_after_reset +verilator+rand+reset+2",
       "+test=quotas +seed=11 +verilator+rand+reset+2"
     ]
   },

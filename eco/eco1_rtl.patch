@@ -65,7 +65,7 @@ diff -ruN a/rtl/llc_completion.sv b/rtl/llc_completion.sv
      stage_p4.writeback_index = writeback_index_p4;
 @@ -270,6 +274,7 @@
      stage_p4.txn = op_p4.txn;
-     stage_p4.line = line_of(op_p4.address);
+     stage_p4.line = decision_p4.victim_writeback ? decision_p4.writeback_line : line_of(op_p4.address);
      stage_p4.fill_error = op_p4.fill_error[1];
 +    stage_p4.nocache = op_p4.nocache;
    end
@@ -140,7 +140,7 @@ diff -ruN a/rtl/llc_fill_buffer.sv b/rtl/llc_fill_buffer.sv
    // to the data banks
    output logic [1:0][255:0] fill_line,
    output logic [1:0][1:0]   fill_error
-@@ -99,11 +108,18 @@
+@@ -100,11 +109,18 @@
      end else begin
        state <= state_next;
        older <= older_next;
@@ -161,7 +161,7 @@ diff -ruN a/rtl/llc_fill_buffer.sv b/rtl/llc_fill_buffer.sv
    for (genvar index = 0; index < 2; index++) begin : g_entry
      for (genvar beat = 0; beat < 2; beat++) begin : g_beat
        logic         beat_clock;
-@@ -111,7 +127,7 @@
+@@ -112,7 +128,7 @@
        logic [127:0] beat_data;
        logic         beat_error;
  
@@ -170,7 +170,7 @@ diff -ruN a/rtl/llc_fill_buffer.sv b/rtl/llc_fill_buffer.sv
  
        llc_clock_gate u_gate (
          .clock_in    (clk),
-@@ -121,8 +137,8 @@
+@@ -122,8 +138,8 @@
        );
  
        always_ff @(posedge beat_clock) begin
@@ -523,7 +523,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
    logic blocked;
    logic hit_unique;
    logic own_unique;
-@@ -135,11 +148,13 @@
+@@ -134,11 +147,13 @@
    logic [3:0] hit_snoop_mask;
    logic hit_snoop;
    logic hit_serve;
@@ -537,7 +537,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
    logic writeback_hit;
    logic writeback_to_memory;
    logic [EVENT_COUNT-1:0] wait_events;
-@@ -331,8 +346,31 @@
+@@ -330,8 +345,31 @@
  
    assign hit_merging = |(hit & merging);
  
@@ -570,7 +570,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
    assign free_candidates = candidates & ~valid_way;
    assign no_victim = ~|candidates;
    assign go_right = (|candidates[3:2]) & (current.plru[0] | ~|candidates[1:0]);
-@@ -365,9 +403,11 @@
+@@ -364,9 +402,11 @@
    assign victim_unique = victim_state.valid & (victim_state.coherence == COH_U) & ~victim_tag_error;
  
    // operation decode
@@ -583,7 +583,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
    assign is_reserved = op_p3.opcode == OP_RESERVED;
    assign is_write = op_p3.opcode == OP_WRITE;
    assign is_unique = op_p3.opcode == OP_RD_UNIQUE;
-@@ -379,7 +419,9 @@
+@@ -378,7 +418,9 @@
    assign line_busy_writeback = line_in_writeback | (same_line_1 & writeback_own_p4) | (same_line_2 & writeback_own_p5);
    // A response must not overtake a snoop of its line that has not left yet.
    assign line_busy_snoop = line_in_snoop | (same_line_1 & snoop_own_p4) | (same_line_2 & snoop_own_p5);
@@ -594,7 +594,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
  
    // hit outcomes
    assign hit_unique = hit_any & (hit_state.coherence == COH_U);
-@@ -392,11 +434,15 @@
+@@ -390,11 +432,15 @@
    assign hit_serve = hit_any & ~hit_unique & (~hit_snoop | snoop_available);
  
    // miss outcomes
@@ -611,20 +611,20 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
  
    // core writeback outcomes
    assign writeback_hit = own_unique;
-@@ -405,10 +451,10 @@
+@@ -403,10 +449,10 @@
    // wake events for a replay
    always_comb begin
      wait_events = '0;
--    wait_events[EVENT_MSHR] = line_busy_mshr | hit_pending | (hit_unique & ~recall_wait & ~mshr_available) | (miss & (~mshr_available | miss_quota_refused | no_victim));
-+    wait_events[EVENT_MSHR] = line_busy_mshr | hit_pending | (hit_unique & ~recall_wait & ~mshr_available) | (miss_any & (~mshr_available | miss_quota_refused)) | (miss & no_victim);
-     wait_events[EVENT_RECALL] = line_busy_recall | hit_pending | recall_wait | recall_start;
+-    wait_events[EVENT_MSHR] = line_busy_mshr | hit_pending | (hit_unique & ~mshr_available) | (miss & (~mshr_available | miss_quota_refused | no_victim));
++    wait_events[EVENT_MSHR] = line_busy_mshr | hit_pending | (hit_unique & ~mshr_available) | (miss_any & (~mshr_available | miss_quota_refused)) | (miss & no_victim);
+     wait_events[EVENT_RECALL] = line_busy_recall | hit_pending | recall_start;
      wait_events[EVENT_MERGE] = (hit_any & hit_merging) | (miss & no_victim);
 -    wait_events[EVENT_DRAIN] = line_busy_writeback | (miss & victim_dirty & (~writeback_available | writeback_quota_refused));
 +    wait_events[EVENT_DRAIN] = line_busy_writeback | (miss & victim_dirty & (~writeback_available | writeback_quota_refused)) | (miss_any & uncached & is_write & (~writeback_available | writeback_quota_full[op_p3.part]));
-     wait_events[EVENT_SNOOP] = line_busy_snoop | (hit_unique & ~recall_wait & ~snoop_available) | (hit_any & hit_snoop & ~snoop_available) | (miss & victim_holders & ~snoop_available);
+     wait_events[EVENT_SNOOP] = line_busy_snoop | (hit_unique & ~snoop_available) | (hit_any & hit_snoop & ~snoop_available) | (miss & victim_holders & ~snoop_available);
    end
  
-@@ -522,14 +568,19 @@
+@@ -520,14 +566,19 @@
      decision.tag_corrected = (is_request | is_writeback) & (|corrected_way);
      decision.tag_uncorrectable = (is_request | is_writeback) & (|uncorrectable_way);
  
@@ -650,7 +650,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
      end
  
      if (is_writeback) begin
-@@ -546,7 +597,12 @@
+@@ -544,7 +595,12 @@
      end
  
      if (is_request & ~is_reserved) begin
@@ -664,7 +664,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
          decision.replay = 1'b1;
        end else if (hit_unique) begin
          decision.replay = 1'b1;
-@@ -567,8 +623,10 @@
+@@ -565,8 +621,10 @@
          decision.snoop_mask = hit_snoop_mask;
          decision.snoop_hold = hit_serve & hit_snoop;
        end else begin
@@ -677,7 +677,7 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
          decision.victim_recall = miss_start & victim_unique;
          decision.recall_line = victim_line;
          decision.read_line = miss_start & victim_dirty;
-@@ -576,12 +634,12 @@
+@@ -574,12 +632,12 @@
          decision.allocate_writeback = miss_start & victim_dirty;
          decision.writeback_line = victim_line;
          decision.snoop = miss_start & victim_holders;
@@ -814,7 +814,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .fill_data(fill_data),
      .mshr_available(mshr_available),
      .miss_quota_full(miss_quota_full),
-@@ -630,12 +654,31 @@
+@@ -632,12 +656,31 @@
      events[EVENT_SNOOP] = event_snoop;
    end
  
@@ -847,7 +847,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .data_p4(data_p4),
      .wait_events(decision_p4.wait_events),
      .seen_events(seen_events),
-@@ -700,6 +743,7 @@
+@@ -702,6 +745,7 @@
      .response_write0_last(response_write0_last),
      .response_write0_hold(response_write0_hold),
      .response_write0_hold_id(response_write0_hold_id),
@@ -855,7 +855,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .response_write1_valid(response_write1_valid),
      .response_write1_data(response_write1_data),
      .response_write1_error(response_write1_error),
-@@ -708,6 +752,7 @@
+@@ -710,6 +754,7 @@
      .response_write1_last(response_write1_last),
      .response_write1_hold(response_write1_hold),
      .response_write1_hold_id(response_write1_hold_id),
@@ -863,7 +863,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .line_write_valid(line_write_valid),
      .line_write_index(line_write_index),
      .writeback_line_data(writeback_line_data),
-@@ -760,12 +805,14 @@
+@@ -762,12 +807,14 @@
      .command_write_data(command_write_data),
      .command_write_strobe(command_write_strobe),
      .command_ack(command_ack),
@@ -879,7 +879,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .beat0_data(beat0_data),
      .beat0_error(beat0_error),
      .beat1_data(beat1_data),
-@@ -790,6 +837,7 @@
+@@ -792,6 +839,7 @@
      .write0_last(response_write0_last),
      .write0_hold(response_write0_hold),
      .write0_hold_id(response_write0_hold_id),
@@ -887,7 +887,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .write1_valid(response_write1_valid),
      .write1_data(response_write1_data),
      .write1_error(response_write1_error),
-@@ -798,6 +846,7 @@
+@@ -800,6 +848,7 @@
      .write1_last(response_write1_last),
      .write1_hold(response_write1_hold),
      .write1_hold_id(response_write1_hold_id),
@@ -895,7 +895,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .release_valid(release_valid),
      .release_id(release_id),
      .rsp_valid(rsp_valid),
-@@ -807,6 +856,7 @@
+@@ -809,6 +858,7 @@
      .rsp_txn(rsp_txn),
      .rsp_err(rsp_err),
      .rsp_last(rsp_last),
@@ -906,7 +906,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -96,7 +96,7 @@
+@@ -97,7 +97,7 @@
  rsp_txn      out  6      req_txn of the request
  rsp_err      out  1      see Errors and poison below
  rsp_last     out  1      1 on beat 1 of a read and on the only beat of any other response
@@ -915,7 +915,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  ===========  ===  =====  ===============================================================================
  
  Snoops (snp)
-@@ -261,6 +261,44 @@
+@@ -262,6 +262,44 @@
  the address and information registers hold one of that cycle's events.
  
  
@@ -960,7 +960,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Requests that meet
  ==================
  
-@@ -274,7 +312,8 @@
+@@ -275,7 +313,8 @@
  =====================================================  ==========================================================================
  reads of one line by several cores                     all served, S with every reader present, responses in any order
  requests to a line with an open miss                   each waits and is served after the fill, as a hit. Exactly one mem_rd
@@ -969,11 +969,22 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +                                                       and misses (see Occupancy quota).
  requests to a line that is U in core d                 one RECALL to d. Every request waits until d's writeback has been
                                                         written into the line.
- RD_SHARED or RD_UNIQUE from the core that holds U      waits for that core's writeback, with no snoop
+ RD_SHARED or RD_UNIQUE from the core that holds U      one RECALL to that core, which it ignores when its eviction writeback
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -355,7 +355,7 @@
+@@ -222,7 +222,9 @@
+ line has a partial-write merge in flight                    the merge written
+ line has a snoop still queued                               that snoop's transfer on snp
+ line is in the writeback buffer                             that entry drained to memory
+-no MSHR free, or the partition's miss quota reached         an MSHR freed
++no MSHR free, or the partition's miss quota reached         an MSHR freed, or the unit of miss
++                                                            quota returned at an uncached
++                                                            WRITE's fill
+ no writeback-buffer entry free for a dirty victim, or the   a writeback-buffer entry drained, or
+ partition's writeback quota reached                         a core writeback landing in its line
+                                                             and returning its reservation
+@@ -357,7 +359,7 @@
  that would be zero cannot be written. Per-partition counters track the valid lines that each
  partition owns. The count of the new owner rises when a fill lands, and the count of a valid
  victim's owner falls at P3 of the miss that evicts it. A registered comparison with the occupancy quotas gives
@@ -982,7 +993,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  
  Errors and poison
-@@ -810,6 +810,32 @@
+@@ -836,6 +838,32 @@
  The count of a partition can still pass its quota by the misses already decided when over_quota
  rose, at most its miss quota plus the two operations the registered comparison lags by.
  
@@ -1015,7 +1026,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Quota-refusal flags
  -------------------
  
-@@ -843,8 +869,9 @@
+@@ -869,8 +897,9 @@
    response queue keeps issue order.
  * A line whose tag becomes uncorrectable is lost when its way is evicted. The log reports it.
  * A core can get a RECALL for a line that it has already written back, and must ignore it.

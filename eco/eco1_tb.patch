@@ -1,18 +1,18 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-24 04:53:42.559896602 +0000
-+++ b/design.json	2026-12-24 04:53:42.562635177 +0000
+--- a/design.json
++++ b/design.json
 @@ -85,7 +85,7 @@
        "+test=reset_minimum +seed=8 +verilator+rand+reset+2",
        "+test=review_pipeline +seed=9 +verilator+rand+reset+2",
-       "+test=review_coherence +seed=10 +verilator+rand+reset+2",
+       "+test=review_coherence +seed=10 +also=wake_reservation,own_unique_reads,victim_error_address,stray_fill_beat,ahb_after_reset +verilator+rand+reset+2",
 -      "+test=quotas +seed=11 +verilator+rand+reset+2"
 +      "+test=quotas +seed=11 +then=occupancy +verilator+rand+reset+2"
      ]
    },
    "spec": "doc/specification.rst",
 diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
---- a/tb/ucluelet_llc_tb.sv	2026-12-24 03:36:21.141173720 +0000
-+++ b/tb/ucluelet_llc_tb.sv	2026-12-24 04:48:59.480473021 +0000
+--- a/tb/ucluelet_llc_tb.sv
++++ b/tb/ucluelet_llc_tb.sv
 @@ -20,6 +20,7 @@
      bit dropped;
      bit [255:0] data;
@@ -21,15 +21,15 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
      int writer;
  
      function line_t line();
-@@ -270,6 +271,7 @@
-   int fill_beat;
+@@ -287,6 +288,7 @@
+   bit [127:0] stray_fill_data;
    int reads_of[line_t];
    int wb_lines_of[line_t];
 +  longint wb_landed[line_t];
    bit [1:0] wb_errors_of[line_t];
    bit wb_second;
    line_t wb_line;
-@@ -280,6 +282,10 @@
+@@ -297,6 +299,10 @@
    bit quota_checks;
    bit [3:0] part_of_line[line_t];
  
@@ -40,7 +40,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
    // output channel history for the hold rule
    bit rsp_waiting;
    bit [199:0] rsp_held;
-@@ -477,6 +483,7 @@
+@@ -495,6 +501,7 @@
      request.done = 0;
      request.dropped = 0;
      request.errors = 0;
@@ -48,7 +48,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
      request.data = 0;
      request.writer = 0;
      send_queue[core].push_back(request);
-@@ -673,14 +680,16 @@
+@@ -691,14 +698,16 @@
      llc_ref_line record;
      bit expect_error;
      bit sure;
@@ -67,7 +67,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
      end
      if (pair_open && (pair_core != rsp_core || pair_txn != rsp_txn)) begin
        fail($sformatf("beat of core %0d txn %0d came between the two beats of core %0d txn %0d", rsp_core, rsp_txn,
-@@ -710,6 +719,12 @@
+@@ -728,6 +737,12 @@
          end
          request.data[128*beat +: 128] = rsp_data;
          request.errors[beat] = rsp_err;
@@ -80,7 +80,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
          if (beat == 0 && request.op == OP_RD_UNIQUE) begin
            check_unique_grant(request);
          end
-@@ -718,6 +733,13 @@
+@@ -736,6 +751,13 @@
            pair_open = 1;
            pair_core = rsp_core;
            pair_txn = rsp_txn;
@@ -94,7 +94,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
          end else begin
            pair_open = 0;
            record.reading[request.core] = 0;
-@@ -744,12 +766,22 @@
+@@ -762,12 +784,22 @@
          if (rsp_data !== 128'b0) begin
            fail($sformatf("write acknowledgement of core %0d txn %0d carries data", rsp_core, rsp_txn));
          end
@@ -117,7 +117,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
          model.write_done(request.line(), request.address[4], request.wstrb, stamp, request.writer);
          record.writes_open--;
          record.last_write = request.accepted;
-@@ -896,6 +928,7 @@
+@@ -914,6 +946,7 @@
        end
        wb_second = 0;
        wb_lines_of[line] = wb_count(line) + 1;
@@ -125,7 +125,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
        wb_errors_of[line] = {mem_wb_err, wb_first_err};
        model.dram_write_beat(line, 0, wb_first_data, wb_first_err);
        model.dram_write_beat(line, 1, mem_wb_data, mem_wb_err);
-@@ -1221,6 +1254,11 @@
+@@ -1252,6 +1285,11 @@
      read_value = ahb_hrdata;
      if (write) begin
        model.registers.write(address, value);
@@ -137,8 +137,8 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
      end
      @(negedge hclk);
      ahb_hwdata = 0;
-@@ -1658,6 +1696,10 @@
-     fill_beat = 0;
+@@ -1676,6 +1714,10 @@
+     wbk_last_at = 0;
      writer_next = 1;
      quota_checks = 0;
 +    for (int part = 0; part < 4; part++) begin
@@ -148,11 +148,10 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
      response_beats = 0;
      responses = 0;
      snoops = 0;
-@@ -1687,6 +1729,14 @@
-       "quotas": test_quotas();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
-+
+@@ -1735,6 +1777,14 @@
+     end
+     run_test();
+ 
 +    // A test of a change after freeze, run after an older test in the same run
 +    if ($value$plusargs("then=%s", test_name) && !failed) begin
 +      case (test_name)
@@ -160,12 +159,13 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
 +        default: fail($sformatf("unknown test %s", test_name));
 +      endcase
 +    end
-     if (!failed) begin
-       $display("responses %0d, beats %0d, snoops %0d, notes %0d", responses, response_beats, snoops, notes);
-       $display("BENCH PASS");
++
+     // Further tests of the run, each after both resets
+     if ($value$plusargs("also=%s", also_names) && !failed) begin
+       while (also_names.len() > 0 && !failed) begin
 diff -ruN a/tb/ucluelet_llc_tests.svh b/tb/ucluelet_llc_tests.svh
---- a/tb/ucluelet_llc_tests.svh	2026-12-24 03:05:23.582181775 +0000
-+++ b/tb/ucluelet_llc_tests.svh	2026-12-24 04:53:42.515938345 +0000
+--- a/tb/ucluelet_llc_tests.svh
++++ b/tb/ucluelet_llc_tests.svh
 @@ -1359,6 +1359,9 @@
      configure(REG_IRQ_ENABLE, 32'h3);
      check_status();
@@ -176,9 +176,9 @@ diff -ruN a/tb/ucluelet_llc_tests.svh b/tb/ucluelet_llc_tests.svh
      // way masks keep partitions apart
      configure(REG_WAY_MASK, 32'hFF1E);
      for (int index = 0; index < 3; index++) begin
-@@ -1499,3 +1502,284 @@
+@@ -1772,3 +1775,284 @@
      check_registers();
-     check_logs_clean("quotas");
+     check_logs_clean("ahb_after_reset");
    endtask
 +
 +  // Occupancy eviction

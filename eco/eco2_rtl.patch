@@ -1,15 +1,17 @@
 diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
 --- a/rtl/llc_ahb_slave.sv
 +++ b/rtl/llc_ahb_slave.sv
-@@ -2,6 +2,7 @@
- // the status snapshot. Every transfer completes with zero wait states and an OKAY
- // response. A write lands at the end of its data phase, and reads are taken from
- // the registers' next values, so a read right behind a write sees the new value.
-+// The quota-refusal flags are set from each snapshot and cleared by writing one.
+@@ -3,7 +3,8 @@
+ // states, except one sampled while the registers are still held by the reset
+ // synchroniser, which waits until they are out of reset. A write lands at the end
+ // of its data phase, and reads are taken from the registers' next values, so a read
+-// right behind a write sees the new value.
++// right behind a write sees the new value. The quota-refusal flags are set from
++// each snapshot and cleared by writing one.
  module llc_ahb_slave #(
    parameter int WB_DEPTH = 4
  ) (
-@@ -49,7 +50,8 @@
+@@ -51,7 +52,8 @@
    input  logic [31:0] ue_address,
    input  logic [7:0]  ue_syndrome,
    input  logic [1:0]  ue_source,
@@ -19,7 +21,7 @@ diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
  );
  
    // word addresses
-@@ -70,6 +72,7 @@
+@@ -72,6 +74,7 @@
    localparam logic [9:0] UE_ADDR_WORD      = 10'h00E;
    localparam logic [9:0] UE_INFO_WORD      = 10'h00F;
    localparam logic [9:0] ERR_INJECT_WORD   = 10'h010;
@@ -27,7 +29,7 @@ diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
  
    // reset values
    localparam logic [15:0] WB_QUOTA_RESET = {4{4'(WB_DEPTH)}};
-@@ -87,6 +90,7 @@
+@@ -95,6 +98,7 @@
    logic        write_occ_quota23;
    logic        write_irq_enable;
    logic        write_err_inject;
@@ -35,7 +37,7 @@ diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
  
    logic [15:0] way_mask_next;
    logic [15:0] miss_quota_next;
-@@ -96,6 +100,8 @@
+@@ -104,6 +108,8 @@
    logic [2:0]  irq_enable_next;
    logic [7:0]  inject_data_mask_next;
    logic [5:0]  inject_tag_mask_next;
@@ -44,7 +46,7 @@ diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
    logic [2:0]  irq_status;
    logic        snapshot_fresh;
    logic        ready;
-@@ -142,6 +148,7 @@
+@@ -165,6 +171,7 @@
    assign write_occ_quota23 = write_pending & (write_word == OCC_QUOTA23_WORD);
    assign write_irq_enable = write_pending & (write_word == IRQ_ENABLE_WORD);
    assign write_err_inject = write_pending & (write_word == ERR_INJECT_WORD);
@@ -52,7 +54,7 @@ diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
  
    assign way_mask_next = write_way_mask ? ahb_hwdata[15:0] : way_mask;
    assign miss_quota_next = write_miss_quota ? ahb_hwdata[15:0] : miss_quota;
-@@ -152,6 +159,9 @@
+@@ -175,6 +182,9 @@
    assign inject_data_mask_next = write_err_inject ? ahb_hwdata[7:0] : inject_data_mask;
    assign inject_tag_mask_next = write_err_inject ? ahb_hwdata[13:8] : inject_tag_mask;
  
@@ -62,7 +64,7 @@ diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
    always_ff @(posedge clk or negedge reset_n) begin
      if (!reset_n) begin
        way_mask <= 16'hFFFF;
-@@ -159,6 +169,7 @@
+@@ -182,6 +192,7 @@
        wb_quota <= WB_QUOTA_RESET;
        occ_quota <= {4{OCC_QUOTA_RESET}};
        irq_enable <= '0;
@@ -70,7 +72,7 @@ diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
        inject_data_mask <= '0;
        inject_tag_mask <= '0;
        config_written <= 1'b0;
-@@ -172,6 +183,7 @@
+@@ -195,6 +206,7 @@
        wb_quota <= wb_quota_next;
        occ_quota <= occ_quota_next;
        irq_enable <= irq_enable_next;
@@ -78,7 +80,7 @@ diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
        inject_data_mask <= inject_data_mask_next;
        inject_tag_mask <= inject_tag_mask_next;
        config_written <= write_way_mask | write_miss_quota | write_wb_quota | write_occ_quota01 | write_occ_quota23 | write_err_inject;
-@@ -219,6 +231,7 @@
+@@ -242,6 +254,7 @@
        UE_ADDR_WORD:     read_value = ue_address;
        UE_INFO_WORD:     read_value = {ue_logged, 21'd0, ue_source, ue_syndrome};
        ERR_INJECT_WORD:  read_value[13:0] = {inject_tag_mask_next, inject_data_mask_next};
@@ -208,7 +210,7 @@ diff -ruN a/rtl/llc_status_sender.sv b/rtl/llc_status_sender.sv
 diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
 --- a/rtl/ucluelet_llc.sv
 +++ b/rtl/ucluelet_llc.sv
-@@ -338,7 +338,8 @@
+@@ -345,7 +345,8 @@
      .ue_valid(ue_valid),
      .ue_source(ue_source),
      .ue_address(ue_address),
@@ -221,7 +223,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -384,7 +384,7 @@
+@@ -396,7 +396,7 @@
                                              [31] valid
  0x040    ERR_INJECT     RW                  [7:0] data check-bit mask, [13:8] tag check-bit mask, [16] arm       0
                                              data, [17] arm tag (write 1, read 0)
@@ -230,7 +232,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  =======  =============  ==================  ===================================================================  ==========
  
  Field rules
-@@ -401,6 +401,14 @@
+@@ -413,6 +413,14 @@
  * A write of any value to CE_COUNT or UE_COUNT clears that whole log in the core domain (count,
    address, syndrome, source and valid bit). Reads show the cleared log within 1 us. An error in the
    same clk cycle as the clear is kept as the first entry of the new log.
@@ -244,11 +246,11 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +  them, though refusals that no snapshot has taken yet are lost at rst_n.
  * A tag error is logged only for a way that holds or reserves a line, on the lookup of a request or
    core writeback. Its address is the looked-up line with bit 4 = 0, not the line of the bad way, and
-   its six-bit syndrome reads as [5:0] of the syndrome field.
+   its six-bit syndrome reads as [5:0] of the syndrome field. A request is looked up, and logs, each
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -837,9 +837,15 @@
+@@ -868,9 +868,15 @@
  -------------------
  
  Four sticky flags, one per partition, record that a partition's miss or writeback quota refused a

@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-24 05:33:38.836334133 +0000
-+++ b/design.json	2026-12-24 05:33:38.839255361 +0000
+--- a/design.json
++++ b/design.json
 @@ -77,7 +77,7 @@
        "+test=workload +seed=1 +verilator+rand+reset+2",
        "+test=random +seed=1 +verilator+rand+reset+2",
@@ -11,8 +11,8 @@ diff -ruN a/design.json b/design.json
        "+test=errors +seed=5 +verilator+rand+reset+2",
        "+test=reset_core +seed=6 +verilator+rand+reset+2",
 diff -ruN a/model/llc_ref_pkg.sv b/model/llc_ref_pkg.sv
---- a/model/llc_ref_pkg.sv	2026-12-24 03:02:55.139613981 +0000
-+++ b/model/llc_ref_pkg.sv	2026-12-24 05:28:46.861926070 +0000
+--- a/model/llc_ref_pkg.sv
++++ b/model/llc_ref_pkg.sv
 @@ -228,7 +228,10 @@
          REG_OCC_QUOTA23: return occ_quota23;
          REG_IRQ_ENABLE: return irq_enable;
@@ -26,9 +26,9 @@ diff -ruN a/model/llc_ref_pkg.sv b/model/llc_ref_pkg.sv
            known = (address > REG_QUOTA_REFUSED) || (address[1:0] != 0);
            return 0;
 diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
---- a/tb/ucluelet_llc_tb.sv	2026-12-24 05:28:46.769065925 +0000
-+++ b/tb/ucluelet_llc_tb.sv	2026-12-24 05:28:46.862276708 +0000
-@@ -1265,6 +1265,37 @@
+--- a/tb/ucluelet_llc_tb.sv
++++ b/tb/ucluelet_llc_tb.sv
+@@ -1296,6 +1296,37 @@
      ahb_busy = 0;
    endtask
  
@@ -66,7 +66,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
    task automatic ahb_write(input bit [11:0] address, input bit [31:0] value);
      bit [31:0] ignored;
      ahb_transfer(1, address, value, ignored);
-@@ -1734,6 +1765,7 @@
+@@ -1781,6 +1812,7 @@
      if ($value$plusargs("then=%s", test_name) && !failed) begin
        case (test_name)
          "occupancy": test_occupancy();
@@ -75,9 +75,9 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
        endcase
      end
 diff -ruN a/tb/ucluelet_llc_tests.svh b/tb/ucluelet_llc_tests.svh
---- a/tb/ucluelet_llc_tests.svh	2026-12-24 05:28:46.769605046 +0000
-+++ b/tb/ucluelet_llc_tests.svh	2026-12-24 05:31:40.140455285 +0000
-@@ -1783,3 +1783,269 @@
+--- a/tb/ucluelet_llc_tests.svh
++++ b/tb/ucluelet_llc_tests.svh
+@@ -2056,3 +2056,269 @@
      check_status();
      check_logs_clean("occupancy");
    endtask

@@ -305,9 +305,6 @@ begin
 
     -- line held unique
     if ways[w].state = WAY_U then
-      if ways[w].owner = c & op != WRITE then
-        return;
-      endif;
       if snoop_count = SNOOP_DEPTH then
         return;
       endif;

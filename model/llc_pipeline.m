@@ -554,10 +554,6 @@ begin
   if s.tag_hit & w.valid then
     -- line held unique
     if w.state = WAY_U then
-      if w.owner = c & op != WRITE then
-        enter_replay(c, l, CAUSE_LINE);
-        return;
-      endif;
       if snoop.valid then
         enter_replay(c, l, CAUSE_SNOOP);
         return;

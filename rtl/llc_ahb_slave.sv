@@ -1,7 +1,9 @@
 // AHB-Lite slave on hclk with the configuration registers and the read view of
-// the status snapshot. Every transfer completes with zero wait states and an OKAY
-// response. A write lands at the end of its data phase, and reads are taken from
-// the registers' next values, so a read right behind a write sees the new value.
+// the status snapshot. Every transfer completes with an OKAY response and zero wait
+// states, except one sampled while the registers are still held by the reset
+// synchroniser, which waits until they are out of reset. A write lands at the end
+// of its data phase, and reads are taken from the registers' next values, so a read
+// right behind a write sees the new value.
 module llc_ahb_slave #(
   parameter int WB_DEPTH = 4
 ) (
@@ -76,6 +78,12 @@ module llc_ahb_slave #(
   localparam logic [10:0] OCC_QUOTA_RESET = 11'd1024;
 
   logic        access;
+  logic        data_phase;
+  logic        data_write;
+  logic [9:0]  data_word;
+  logic        registers_up;
+  logic        held;
+  logic        read_now;
   logic        write_pending;
   logic [9:0]  write_word;
   logic [9:0]  read_word;
@@ -119,20 +127,35 @@ module llc_ahb_slave #(
   endfunction
 
   // address phase
+  // These registers have no reset, so that a transfer sampled in the two edges
+  // after hresetn rises, while the synchroniser still holds the registers, is kept.
+  // During hresetn ahb_hready is high and masters drive IDLE, so they clear.
   assign access = ahb_hsel & ahb_htrans[1] & ahb_hready;
-  assign read_word = ahb_haddr[11:2];
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      write_pending <= 1'b0;
-      write_word <= '0;
-    end else begin
-      write_pending <= access & ahb_hwrite;
-      if (access) begin
-        write_word <= ahb_haddr[11:2];
-      end
+  always_ff @(posedge clk) begin
+    if (ahb_hready) begin
+      data_phase <= ahb_hsel & ahb_htrans[1];
+      data_write <= ahb_hwrite;
+      data_word <= ahb_haddr[11:2];
     end
   end
+
+  // wait states until the registers are out of reset
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      registers_up <= 1'b0;
+    end else begin
+      registers_up <= 1'b1;
+    end
+  end
+
+  assign held = data_phase & ~registers_up;
+  assign write_pending = data_phase & data_write & registers_up;
+  assign write_word = data_word;
+
+  // A held read is taken in its last wait state.
+  assign read_word = held ? data_word : ahb_haddr[11:2];
+  assign read_now = held ? ~data_write : (access & ~ahb_hwrite);
 
   // data phase writes
   assign write_way_mask = write_pending & (write_word == WAY_MASK_WORD) & ~has_zero_nibble(ahb_hwdata[15:0]);
@@ -228,12 +251,12 @@ module llc_ahb_slave #(
       ahb_hrdata <= '0;
       ahb_irq <= 1'b0;
     end else begin
-      ahb_hrdata <= (access & ~ahb_hwrite) ? read_value : '0;
+      ahb_hrdata <= read_now ? read_value : '0;
       ahb_irq <= |(irq_enable & irq_status);
     end
   end
 
-  assign ahb_hreadyout = 1'b1;
+  assign ahb_hreadyout = ~held;
   assign ahb_hresp = 1'b0;
 
 endmodule

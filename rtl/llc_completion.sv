@@ -268,7 +268,7 @@ module llc_completion
     stage_p4.merge = decision_p4.merge;
     stage_p4.core = op_p4.core;
     stage_p4.txn = op_p4.txn;
-    stage_p4.line = line_of(op_p4.address);
+    stage_p4.line = decision_p4.victim_writeback ? decision_p4.writeback_line : line_of(op_p4.address);
     stage_p4.fill_error = op_p4.fill_error[1];
   end
 

@@ -59,10 +59,11 @@ module llc_fill_buffer (
     assign complete[index] = (state[index] == COMPLETE);
   end
 
-  // beat 0 takes the lower free entry, beat 1 the collecting one
+  // Beat 0 takes the lower free entry and beat 1 the collecting one. A beat 0
+  // while a line is half received, or a beat 1 with none, is taken and dropped.
   assign open_entry = ~free[0];
   assign target_entry = beat_one ? collecting[1] : open_entry;
-  assign target_valid = transfer & (beat_one ? (|collecting) : (|free));
+  assign target_valid = transfer & (beat_one ? (|collecting) : ((|free) & ~(|collecting)));
 
   // oldest complete line first
   assign ready_valid = |complete;

@@ -129,7 +129,6 @@ module llc_state_loop
   logic blocked;
   logic hit_unique;
   logic own_unique;
-  logic recall_wait;
   logic recall_start;
   logic [3:0] other_holders;
   logic [3:0] hit_snoop_mask;
@@ -384,8 +383,7 @@ module llc_state_loop
   // hit outcomes
   assign hit_unique = hit_any & (hit_state.coherence == COH_U);
   assign own_unique = hit_unique & (|(hit_state.presence & core_bit));
-  assign recall_wait = own_unique & ~is_write;
-  assign recall_start = hit_unique & ~recall_wait & mshr_available & snoop_available;
+  assign recall_start = hit_unique & mshr_available & snoop_available;
   assign other_holders = hit_state.presence & ~core_bit;
   assign hit_snoop_mask = is_write ? hit_state.presence : other_holders;
   assign hit_snoop = (is_write | is_unique) & (|hit_snoop_mask);
@@ -405,11 +403,11 @@ module llc_state_loop
   // wake events for a replay
   always_comb begin
     wait_events = '0;
-    wait_events[EVENT_MSHR] = line_busy_mshr | hit_pending | (hit_unique & ~recall_wait & ~mshr_available) | (miss & (~mshr_available | miss_quota_refused | no_victim));
-    wait_events[EVENT_RECALL] = line_busy_recall | hit_pending | recall_wait | recall_start;
+    wait_events[EVENT_MSHR] = line_busy_mshr | hit_pending | (hit_unique & ~mshr_available) | (miss & (~mshr_available | miss_quota_refused | no_victim));
+    wait_events[EVENT_RECALL] = line_busy_recall | hit_pending | recall_start;
     wait_events[EVENT_MERGE] = (hit_any & hit_merging) | (miss & no_victim);
     wait_events[EVENT_DRAIN] = line_busy_writeback | (miss & victim_dirty & (~writeback_available | writeback_quota_refused));
-    wait_events[EVENT_SNOOP] = line_busy_snoop | (hit_unique & ~recall_wait & ~snoop_available) | (hit_any & hit_snoop & ~snoop_available) | (miss & victim_holders & ~snoop_available);
+    wait_events[EVENT_SNOOP] = line_busy_snoop | (hit_unique & ~snoop_available) | (hit_any & hit_snoop & ~snoop_available) | (miss & victim_holders & ~snoop_available);
   end
 
   // next state of the target way

@@ -613,11 +613,13 @@ module ucluelet_llc
   );
 
   // replays
+  // A core writeback that lands in its line returns its reservation, which frees
+  // writeback room as a drain does.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       event_drain <= 1'b0;
     end else begin
-      event_drain <= drain_done;
+      event_drain <= drain_done | decision.reservation_release;
     end
   end
 

@@ -202,11 +202,25 @@ module ucluelet_llc_tb;
     .ahb_irq        (ahb_irq)
   );
 
-  // A single slave, so the bus ready is its own
-  assign ahb_hready = ahb_hreadyout;
+  // Interconnect with a single slave
+  // The bus ready follows the slave only in the slave's data phase and is 1 during hresetn,
+  // since the slave's own address-phase registers have no reset.
+  logic ahb_slave_data_phase;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      ahb_slave_data_phase <= 1'b0;
+    end else if (ahb_hready) begin
+      ahb_slave_data_phase <= ahb_hsel & ahb_htrans[1];
+    end
+  end
+
+  assign ahb_hready = ahb_slave_data_phase ? ahb_hreadyout : 1'b1;
 
   // run settings
   string test_name;
+  string also_names;
+  int comma;
   int unsigned seed;
   bit [63:0] random_state;
   llc_ref_model model;
@@ -254,6 +268,7 @@ module ucluelet_llc_tb;
   writeback_t wbk_queue[$];
   writeback_t wbk_current;
   int wbk_beat;
+  longint wbk_last_at;
   int writer_next;
   bit pair_open;
   bit [1:0] pair_core;
@@ -268,6 +283,8 @@ module ucluelet_llc_tb;
   bit [1:0] fill_error_next[line_t];
   int fill_slot;
   int fill_beat;
+  int stray_fill_id;
+  bit [127:0] stray_fill_data;
   int reads_of[line_t];
   int wb_lines_of[line_t];
   bit [1:0] wb_errors_of[line_t];
@@ -444,6 +461,7 @@ module ucluelet_llc_tb;
     end
     fill_slot = -1;
     fill_beat = 0;
+    stray_fill_id = -1;
     wb_second = 0;
     rsp_waiting = 0;
     beat1_due = 0;
@@ -1054,6 +1072,7 @@ module ucluelet_llc_tb;
       if (wbk_ready === 1'b1) begin
         last_progress = cycle;
         if (wbk_beat == 1) begin
+          wbk_last_at = stamp;
           wbk_beat = -1;
         end else begin
           wbk_beat = 1;
@@ -1082,7 +1101,19 @@ module ucluelet_llc_tb;
         end
       end
     end
-    if (fill_slot >= 0) begin
+    // A stray beat 0 goes between the two beats of a fill. The test arms it while no fill is
+    // under way, so that the beat 1 it goes ahead of has not been offered yet.
+    if (fill_slot >= 0 && fill_beat == 1 && stray_fill_id >= 0) begin
+      mem_fill_valid = 1;
+      mem_fill_id = 3'(stray_fill_id);
+      mem_fill_data = stray_fill_data;
+      mem_fill_err = 0;
+      mem_fill_last = 0;
+      if (mem_fill_ready === 1'b1) begin
+        last_progress = cycle;
+        stray_fill_id = -1;
+      end
+    end else if (fill_slot >= 0) begin
       mem_fill_valid = 1;
       mem_fill_id = 3'(fill_slot);
       mem_fill_data = slot_data[fill_slot][128*fill_beat +: 128];
@@ -1172,7 +1203,7 @@ module ucluelet_llc_tb;
     end
   end
 
-  // AHB-Lite master, one transfer at a time with zero wait states expected
+  // AHB-Lite master, one transfer at a time, each phase held through wait states
   bit ahb_busy;
 
   task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [31:0] value, output bit [31:0] read_value);
@@ -1598,23 +1629,8 @@ module ucluelet_llc_tb;
 
   `include "ucluelet_llc_tests.svh"
 
-  // run
-  initial begin
-    string plusarg_test;
-    txn_limit = 64;
-    random_state = 64'h1234_5678_9abc_def1;
-    failed = 0;
-    notes = 0;
-    in_core_reset = 1;
-    model = new();
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    random_state = mix64(64'(seed) ^ 64'hA5A5_0F0F_3C3C_9696);
-    slice_bits = 2'(seed);
+  // ports and bench state at the start of a test
+  function automatic void bench_defaults();
     test_mode = 0;
     scan_en = 0;
     scan_in = 0;
@@ -1656,6 +1672,8 @@ module ucluelet_llc_tb;
     wbk_beat = -1;
     fill_slot = -1;
     fill_beat = 0;
+    stray_fill_id = -1;
+    wbk_last_at = 0;
     writer_next = 1;
     quota_checks = 0;
     response_beats = 0;
@@ -1667,12 +1685,10 @@ module ucluelet_llc_tb;
     for (int part = 0; part < 4; part++) begin
       miss_limit[part] = MSHRS;
     end
-    traffic_defaults();
-    core_domain_clear();
-    start_resets();
-    if (test_name != "errors") begin
-      watch_irq();
-    end
+  endfunction
+
+  // run
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "random": test_random();
@@ -1685,8 +1701,56 @@ module ucluelet_llc_tb;
       "review_pipeline": test_review_pipeline();
       "review_coherence": test_review_coherence();
       "quotas": test_quotas();
+      "wake_reservation": test_wake_reservation();
+      "own_unique_reads": test_own_unique_reads();
+      "victim_error_address": test_victim_error_address();
+      "stray_fill_beat": test_stray_fill_beat();
+      "ahb_after_reset": test_ahb_after_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  initial begin
+    string plusarg_test;
+    txn_limit = 64;
+    random_state = 64'h1234_5678_9abc_def1;
+    failed = 0;
+    notes = 0;
+    in_core_reset = 1;
+    model = new();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_state = mix64(64'(seed) ^ 64'hA5A5_0F0F_3C3C_9696);
+    slice_bits = 2'(seed);
+    bench_defaults();
+    traffic_defaults();
+    core_domain_clear();
+    start_resets();
+    if (test_name != "errors") begin
+      watch_irq();
+    end
+    run_test();
+
+    // Further tests of the run, each after both resets
+    if ($value$plusargs("also=%s", also_names) && !failed) begin
+      while (also_names.len() > 0 && !failed) begin
+        comma = 0;
+        while (comma < also_names.len() && also_names[comma] != ",") begin
+          comma++;
+        end
+        test_name = also_names.substr(0, comma - 1);
+        also_names = (comma < also_names.len()) ? also_names.substr(comma + 1, also_names.len() - 1) : "";
+        bench_defaults();
+        traffic_defaults();
+        core_domain_clear();
+        start_resets();
+        run_test();
+      end
+    end
     if (!failed) begin
       $display("responses %0d, beats %0d, snoops %0d, notes %0d", responses, response_beats, snoops, notes);
       $display("BENCH PASS");

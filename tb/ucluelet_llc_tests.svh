@@ -1499,3 +1499,276 @@
     check_registers();
     check_logs_clean("quotas");
   endtask
+
+  // A request refused by a writeback quota that a core writeback holds, at every spacing
+  // from that writeback's beat 1
+  task automatic test_wake_reservation();
+    bit missed;
+    traffic_defaults();
+    no_backpressure();
+    latency_min = 20;
+    latency_max = 20;
+    configure(REG_WB_QUOTA, 32'h4144);
+    configure(REG_WAY_MASK, 32'hF1FF);
+    for (int offset = -6; offset <= 6; offset++) begin
+      bench_request request;
+      line_t line_d;
+      line_t line_r;
+      line_t line_x;
+      longint due;
+      longint start;
+      int index;
+      index = offset + 6;
+      line_d = line_at(1100 + index, 20 + index);
+      line_r = line_at(1120 + index, 20 + index);
+      line_x = line_at(1140 + index, 60 + index);
+
+      // dirty line in partition 2's only way, and a dirty unique copy at core 3
+      write_bytes(0, line_d, 0, 2, random128(), 16'hFFFF);
+      read_line(3, line_x, 2, 1, missed);
+      model.local_store(line_x, 3, 7, 8'(index), cycle);
+      quiesce();
+
+      // The writeback is let go one cycle ahead of the edge at which clock_step offers it,
+      // so its beat 1 moves on wbk three edges after that cycle.
+      wbk_hold_low = 1;
+      release_unique(line_x);
+      due = cycle + 12;
+      request = schedule(1, OP_RD_SHARED, beat_address(line_r, 0), 2, 0, 0, due);
+      while (cycle < due - offset - 3) begin
+        @(negedge clk);
+      end
+      #(period_ns * 0.25);
+      wbk_hold_low = 0;
+
+      // answered within a bound
+      start = cycle;
+      while (!request.done && cycle - start < 1000) begin
+        @(negedge clk);
+      end
+      expect_true(request.done,
+                  $sformatf("offset %0d: read of partition 2 with a dirty victim, taken at edge %0d, %0d edges from beat 1 of a core writeback of partition 2, has no response after 1000 cycles (%0d mem_rd)",
+                            offset, request.accepted, request.accepted - wbk_last_at, read_count(line_r)));
+      quiesce();
+      expect_true(wb_count(line_d) == 1, $sformatf("offset %0d: the dirty victim did not reach memory", offset));
+    end
+    configure(REG_WB_QUOTA, 32'h4444);
+    configure(REG_WAY_MASK, 32'hFFFF);
+    final_check(0);
+    check_logs_clean("wake_reservation");
+  endtask
+
+  // RD_UNIQUE and then RD_SHARED of one line from one core, outstanding together
+  task automatic test_own_unique_reads();
+    bit missed;
+    string start_states[3] = '{"line in I", "line missing", "line S in core 2"};
+    traffic_defaults();
+    no_backpressure();
+    latency_min = 20;
+    latency_max = 20;
+    for (int state = 0; state < 3; state++) begin
+      for (int gap = 0; gap < 4; gap++) begin
+        bench_request unique_read;
+        bench_request shared_read;
+        line_t line_x;
+        longint start;
+        string where;
+        string unique_outcome;
+        string shared_outcome;
+        line_x = line_at(1200 + 4 * state + gap, 100 + 4 * state + gap);
+        where = $sformatf("%s, RD_SHARED %0d cycles after RD_UNIQUE", start_states[state], gap);
+        case (state)
+          0: write_bytes(3, line_x, 0, 0, random128(), 16'h0FF0);
+          2: read_line(2, line_x, 0, 0, missed);
+          default: ;
+        endcase
+        quiesce();
+
+        start = cycle;
+        unique_read = schedule(0, OP_RD_UNIQUE, beat_address(line_x, 0), 0, 0, 0, start + 4);
+        shared_read = schedule(0, OP_RD_SHARED, beat_address(line_x, 1), 0, 0, 0, start + 5 + gap);
+        while (!(unique_read.done && shared_read.done) && cycle - start < 1000) begin
+          @(negedge clk);
+        end
+        unique_outcome = "answered";
+        shared_outcome = "answered";
+        if (!unique_read.done) unique_outcome = "waiting";
+        if (!shared_read.done) shared_outcome = "waiting";
+        expect_true(unique_read.done && shared_read.done,
+                    $sformatf("%s: after 1000 cycles RD_UNIQUE is %s and RD_SHARED is %s, %0d snoops of the line",
+                              where, unique_outcome, shared_outcome, all_snoops_of(line_x, start)));
+        if (unique_read.first_beat < shared_read.first_beat) begin
+          expect_true(snoops_of(line_x, SNOOP_RECALL, 4'b0001, start) == 1,
+                      $sformatf("%s: %0d RECALLs to core 0 between its RD_UNIQUE and its RD_SHARED, expected one", where,
+                                snoops_of(line_x, SNOOP_RECALL, 4'b0001, start)));
+        end
+        quiesce();
+      end
+    end
+    final_check(1);
+    check_logs_clean("own_unique_reads");
+  endtask
+
+  // Data errors found in an evicted dirty line carry that line's beat address
+  task automatic test_victim_error_address();
+    error_logs_t logs;
+    bit missed;
+    traffic_defaults();
+    no_backpressure();
+
+    // Errors are logged on purpose, so the interrupt watch is off.
+    irq_watch = 0;
+    configure(REG_IRQ_ENABLE, 32'h0);
+    configure(REG_WAY_MASK, 32'hFF1F);
+    for (int variant = 0; variant < 2; variant++) begin
+      line_t line_v;
+      line_t line_w;
+      bit [7:0] mask;
+      bit beat;
+      bit [31:0] expected;
+      mask = variant == 0 ? 8'h10 : 8'h05;
+      beat = 1'(variant);
+      line_v = line_at(1300 + variant, 120 + variant);
+      line_w = line_at(1310 + variant, 120 + variant);
+      expected = {line_v, beat};
+
+      // dirty line in partition 1's only way, one beat rewritten with bad check bits
+      write_bytes(0, line_v, 0, 1, random128(), 16'hFFFF);
+      write_bytes(1, line_v, 1, 1, random128(), 16'hFFFF);
+      arm_injection(32'h0001_0000 | 32'(mask));
+      write_bytes(2, line_v, beat, 1, random128(), 16'hFFFF);
+      model.set_beat_errors(line_v, beat, variant, 0);
+      clear_logs();
+
+      // another line of the set evicts it
+      read_line(3, line_w, 1, 0, missed);
+      quiesce();
+      expect_true(wb_count(line_v) == 1, $sformatf("mask %h: the dirty line was not written back on eviction", mask));
+      read_logs(logs);
+      if (variant == 0) begin
+        expect_true(logs.ce_count == 1 && logs.ce_info == (32'h8000_0100 | 32'(mask)) && logs.ue_count == 0,
+                    $sformatf("mask %h: CE_COUNT %0d, CE_INFO %h, UE_COUNT %0d after the eviction, expected one corrected data error",
+                              mask, logs.ce_count, logs.ce_info, logs.ue_count));
+        expect_true(logs.ce_address == expected,
+                    $sformatf("mask %h: CE_ADDR reads %h, expected %h (beat %0d of the evicted line %h, not of the line %h read)",
+                              mask, logs.ce_address, expected, beat, address_of(line_v), address_of(line_w)));
+      end else begin
+        expect_true(logs.ue_count == 1 && logs.ue_info == (32'h8000_0100 | 32'(mask)) && logs.ce_count == 0,
+                    $sformatf("mask %h: UE_COUNT %0d, UE_INFO %h, CE_COUNT %0d after the eviction, expected one uncorrectable data error",
+                              mask, logs.ue_count, logs.ue_info, logs.ce_count));
+        expect_true(logs.ue_address == expected,
+                    $sformatf("mask %h: UE_ADDR reads %h, expected %h (beat %0d of the evicted line %h, not of the line %h read)",
+                              mask, logs.ue_address, expected, beat, address_of(line_v), address_of(line_w)));
+        expect_true(wb_errors_of[line_v] == 2'b10,
+                    $sformatf("mask %h: the evicted line left with mem_wb_err %b, expected 10", mask, wb_errors_of[line_v]));
+      end
+    end
+    configure(REG_WAY_MASK, 32'hFFFF);
+  endtask
+
+  // A beat 0 that comes while another fill is half received is dropped
+  task automatic test_stray_fill_beat();
+    bench_request list[$];
+    line_t lines[3];
+    int ids[3];
+    longint start;
+    traffic_defaults();
+    no_backpressure();
+
+    // three reads open, with their fills held back
+    latency_min = 2000;
+    latency_max = 2000;
+    start = cycle;
+    for (int index = 0; index < 3; index++) begin
+      lines[index] = line_at(1400 + index, 140 + index);
+      list.push_back(schedule(index, OP_RD_SHARED, beat_address(lines[index], 0), 0, 0, 0, start + 4 + index));
+      ids[index] = -1;
+    end
+    while (ids[2] < 0 && cycle - start < 200) begin
+      @(negedge clk);
+      for (int index = 0; index < 3; index++) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          if (slot_busy[slot] && slot_line[slot] == lines[index]) begin
+            ids[index] = slot;
+          end
+        end
+      end
+    end
+    expect_true(ids[0] >= 0 && ids[1] >= 0 && ids[2] >= 0, "the three reads did not all reach mem_rd");
+
+    // fill a with a stray beat 0 of b inside it, then b and c whole
+    stray_fill_id = ids[1];
+    stray_fill_data = ~model.dram_line(lines[1])[127:0];
+    slot_ready[ids[0]] = cycle + 2;
+    while (slot_busy[ids[0]] && cycle - start < 400) begin
+      @(negedge clk);
+    end
+    expect_true(stray_fill_id < 0, "the stray beat 0 was not taken on mem_fill");
+    slot_ready[ids[1]] = cycle + 2;
+    slot_ready[ids[2]] = cycle + 10;
+    while (!(list[0].done && list[1].done && list[2].done) && cycle - start < 1000) begin
+      @(negedge clk);
+    end
+    foreach (list[index]) begin
+      expect_true(list[index].done, $sformatf("read %0d of line %h (id %0d) has no response 1000 cycles after it", index,
+                                              address_of(lines[index]), ids[index]));
+      expect_true(list[index].data == model.dram_line(lines[index]),
+                  $sformatf("read %0d of line %h (id %0d) returned %h, expected %h", index, address_of(lines[index]), ids[index],
+                            list[index].data, model.dram_line(lines[index])));
+    end
+    quiesce();
+    latency_min = 20;
+    latency_max = 20;
+    final_check(1);
+    check_logs_clean("stray_fill_beat");
+  endtask
+
+  // An AHB transfer sampled on the first or second hclk edge after hresetn is released
+  task automatic test_ahb_after_reset();
+    bit [31:0] value;
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      for (int write = 0; write < 2; write++) begin
+        string where;
+        int wait_states;
+        where = $sformatf("read sampled on edge %0d after hresetn", edge_number);
+        if (write) begin
+          where = $sformatf("write sampled on edge %0d after hresetn", edge_number);
+        end
+
+        // hresetn for four hclk cycles, released between two edges
+        @(negedge hclk);
+        hresetn = 0;
+        model.registers.defaults();
+        repeat (4) begin
+          @(negedge hclk);
+          expect_true(ahb_hreadyout === 1'b1, $sformatf("%s: ahb_hreadyout is %b while hresetn is low", where, ahb_hreadyout));
+        end
+        #5.0;
+        hresetn = 1;
+        if (edge_number == 2) begin
+          @(negedge hclk);
+        end else begin
+          #1.0;
+        end
+        wait_states = 0;
+        fork
+          ahb_transfer_now(1'(write), REG_WAY_MASK, 32'h3C3C, value);
+          repeat (6) begin
+            @(negedge hclk);
+            wait_states += int'(ahb_hreadyout === 1'b0);
+          end
+        join
+        $display("%s: %0d wait states", where, wait_states);
+        if (write) begin
+          ahb_read(REG_WAY_MASK, value);
+          expect_true(value == 32'h3C3C, $sformatf("%s: WAY_MASK reads %h after a write of 00003c3c", where, value));
+        end else begin
+          expect_true(value == 32'hFFFF, $sformatf("%s: a read of WAY_MASK returned %h, expected 0000ffff", where, value));
+        end
+        wait_ready();
+      end
+    end
+    configure(REG_WAY_MASK, 32'hFFFF);
+    check_registers();
+    check_logs_clean("ahb_after_reset");
+  endtask
