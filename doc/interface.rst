@@ -18,7 +18,7 @@ of clk at which valid and ready are both 1. Once valid is raised, it stays 1 and
 stable until the transfer. Ready may rise and fall at any time. The block keeps these rules on its
 outputs and expects them on its inputs, and its ready outputs never depend on valid in the same
 cycle. Every port
-is driven from or captured in a register.
+is driven from or captured in a register, except ahb_hreadyout, which is decoded from two.
 
 A line is two beats. Beat 0 holds bytes 0 to 15 of the line (address bit 4 = 0) and beat 1 bytes
 16 to 31. Wherever a line crosses a channel, beat 0 goes first and the two beats are consecutive
@@ -63,7 +63,8 @@ req_wstrb   in   16     WRITE only, byte strobes of that beat, bit i for bits [8
 ==========  ===  =====  ================================================================================
 
 A read returns the whole line whatever req_addr[4:0] holds. A write carries one beat. A WRITE with
-no strobe set writes nothing and is still acknowledged, after any INVALIDATE it needs.
+no strobe set writes nothing and is still acknowledged, after any INVALIDATE it needs. Otherwise it
+is handled as any WRITE, so a miss reads and installs the line and the line becomes dirty.
 
 Core writebacks (wbk)
 ---------------------
@@ -172,7 +173,7 @@ ahb_hwrite       in   1
 ahb_hsize        in   3      only 32-bit accesses are defined, a narrower one acts on the whole word
 ahb_hwdata       in   32
 ahb_hready       in   1      the previous transfer on the bus has completed
-ahb_hreadyout    out  1      always 1, zero wait states
+ahb_hreadyout    out  1      0 only for the wait states after hresetn (see Resets at the ports)
 ahb_hrdata       out  32
 ahb_hresp        out  1      always 0 (OKAY)
 ahb_irq          out  1      level interrupt on hclk, from a register
@@ -277,7 +278,9 @@ requests to a line with an open miss                   each waits and is served 
                                                        leaves for the line.
 requests to a line that is U in core d                 one RECALL to d. Every request waits until d's writeback has been
                                                        written into the line.
-RD_SHARED or RD_UNIQUE from the core that holds U      waits for that core's writeback, with no snoop
+RD_SHARED or RD_UNIQUE from the core that holds U      one RECALL to that core, which it ignores when its eviction writeback
+                                                       of the line is already on its way. The request waits until that
+                                                       core's writeback has been written into the line.
 RD_UNIQUE from c to a line held S by others            INVALIDATE to the others, then c's response, and the line is U(c)
 WRITE to a line held by cores                          INVALIDATE to every holder, then the acknowledgement
 writes to one beat in consecutive cycles, from one     merged in the order served, every strobed byte kept. A read issued one
@@ -291,7 +294,8 @@ a victim line and then the core's recalled             both enter the writeback 
 writeback of it                                        the core's data
 two misses to one set before the first fill            each reserves a different way, both lines are installed, no line is
                                                        overwritten
-requests to one set at spacings 1, 2 and 3             the same result as with the requests far apart
+requests to one set at spacings 1, 2 and 3             the same data, responses and coherence outcome as with the requests far
+                                                       apart. The victim ways may differ.
 every way of the partition's mask reserved or          the request waits for a fill or a merge, and other partitions go on
 merging
 same MSHR ID                                           a new mem_rd with that ID only after its fill has completed
@@ -301,15 +305,19 @@ reached                                                when the quota is reached
 writeback buffer full, or the partition's              misses with dirty victims wait. wbk_ready may fall until an entry
 writeback quota reached                                drains or a core writeback in flight returns its reservation.
 snoop queue (four entries) full                        requests that need a snoop wait until one leaves on snp
-rsp_ready held low                                     responses wait in the ten-beat queue, req_ready falls when no credit is
-                                                       left, fills wait in the two-line fill buffer and mem_fill_ready falls
-                                                       when it is full. No response is lost or repeated.
+rsp_ready held low                                     responses wait in the ten-beat queue. Requests wait in the two-entry
+                                                       request ingress once no credit is left, and req_ready falls when it is
+                                                       full, so seven read hits are taken (five charged against the ten beats
+                                                       and two in the ingress). Fills wait in the two-line fill buffer and
+                                                       mem_fill_ready falls when it is full. No response is lost or repeated.
 snp_ready held low                                     snoops wait, and responses that wait for a snoop hold the responses
                                                        behind them
 requests to a line with a snoop not yet transferred    wait until that snoop has been transferred on snp, so no core sees a
                                                        WRITE's data while another still holds the old copy
-several waiting requests and new requests              at most eight requests wait, req_ready falls before a ninth could, and
-                                                       requests of other partitions keep being served
+several waiting requests and new requests              at most eight requests wait in the replay queue and two in the request
+                                                       ingress, and req_ready falls when the ingress is full. Requests of other
+                                                       partitions keep being served while the replay queue has room. While it
+                                                       is full, new requests of every partition wait.
 way mask or quota changed under traffic                operations picked before the change arrives use the old value and later
                                                        ones the new. Lines outside a new mask stay and still hit. A partition
                                                        keeps MSHRs and writeback entries above a lowered quota until they are
@@ -322,7 +330,8 @@ Register map
 ============
 
 The registers are 32-bit words at the byte addresses below. Unmapped addresses read 0 and ignore
-writes, and every access is answered OKAY with no wait state. Reserved bits read 0.
+writes, and every access is answered OKAY. Only a transfer sampled just after hresetn gets wait
+states (see Resets at the ports). Reserved bits read 0.
 
 =======  =============  ==================  ===================================================================  ==========
 Address  Name           Access              Fields                                                               Reset
@@ -361,17 +370,19 @@ Field rules
 * STATUS.ready is 1 when the core domain has finished its initialisation and holds the current
   configuration. It reads 0 while a configuration transfer is pending or queued, so it is 0 after
   either reset until the configuration has arrived.
-* ahb_irq is the OR of IRQ_ENABLE and IRQ_STATUS bit by bit, registered on hclk.
+* ahb_irq is 1 when some bit is 1 in both IRQ_ENABLE and IRQ_STATUS, registered on hclk.
 * A write of any value to CE_COUNT or UE_COUNT clears that whole log in the core domain (count,
   address, syndrome, source and valid bit). Reads show the cleared log within 1 us. An error in the
   same clk cycle as the clear is kept as the first entry of the new log.
 * A tag error is logged only for a way that holds or reserves a line, on the lookup of a request or
   core writeback. Its address is the looked-up line with bit 4 = 0, not the line of the bad way, and
-  its six-bit syndrome reads as [5:0] of the syndrome field.
-* A data error is logged once per beat read, with the beat's address and the syndrome of the lowest
-  erroneous word of the beat.
+  its six-bit syndrome reads as [5:0] of the syndrome field. A request is looked up, and logs, each
+  time it is woken, and the number of its lookups is free.
+* A data error is logged once per beat read, with the beat's address. Each log takes the syndrome
+  of the lowest word of the beat with an error of that log's kind.
 * A fill beat with mem_fill_err is logged as one uncorrectable error with source memory fill,
-  syndrome 0 and the beat's address.
+  syndrome 0 and the beat's address. Beat 0 and beat 1 of one fill are logged in consecutive
+  cycles.
 * When several events of one kind happen in one cycle, one is logged, in the order of priority beat
   1 of a data read, beat 0 of a data read, tag, fill, and the count rises by one.
 * The OCC_QUOTA fields store the 11 bits written. A quota above 1024 is never reached.
@@ -391,6 +402,8 @@ written less than 0.5 us apart may act as one, with the later mask. An arm writt
 takes effect after the core domain is ready. A mask with one bit set gives a
 corrected error on the next read of the word, with syndrome equal to the mask, because check bits
 have unit columns. Two bits give an uncorrectable error.
+
+The outcome of an injection into a word that the same operation stores poisoned is free.
 
 For example, write 0x0001_0005 to ERR_INJECT and then a WRITE of a whole beat (req_wstrb 0xFFFF)
 to a line that hits. The next read of that line returns rsp_err on that beat, UE_COUNT rises by one
@@ -421,11 +434,13 @@ AHB-Lite during rst_n      transfers are taken normally. Configuration writes ar
                            core domain is ready. STATUS.ready reads 0 within three hclk cycles of the
                            assertion. Other status registers show the last snapshot before the reset until
                            the first one after it, which shows logs, counts and occupancy cleared.
-hresetn asserted           ahb_hreadyout 1, ahb_hresp OKAY, ahb_hrdata 0 and ahb_irq 0. Every
+hresetn asserted           ahb_hresp OKAY, ahb_hrdata 0 and ahb_irq 0, and ahb_hreadyout 1 from the
+                           first rising edge of hclk. Every
                            configuration register returns to its reset value. The core ports keep working.
-after hresetn is released  the slave takes transfers from the third rising edge of hclk after the release.
-                           An address phase sampled on the first two edges is ignored (a read returns 0,
-                           a write is lost). The defaults reach the core domain within 0.5 us, and
+after hresetn is released  a transfer sampled on the first or second rising edge of hclk after the release
+                           is held with ahb_hreadyout 0 until the registers leave reset, and completes
+                           at the fourth edge (two wait states or one). Later transfers have none. The
+                           defaults reach the core domain within 0.5 us, and
                            operations picked before that use the old configuration. Status registers read
                            0 until the first snapshot after the release.
 both resets                as each alone, with the release order free. The core ports open after the sweep
@@ -451,5 +466,5 @@ The block relies on its environment for the following rules.
   flag.
 * The memory controller answers each read exactly once with the ID it was given, and serves a read
   that follows a writeback of the same line with the written data.
-* The AHB-Lite master makes only 32-bit accesses and starts no transfer to the slave in the first two
-  hclk cycles after hresetn is released.
+* The AHB-Lite master makes only 32-bit accesses. During hresetn, ahb_hready is 1 and the master
+  drives IDLE, as AHB-Lite requires.

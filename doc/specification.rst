@@ -198,7 +198,8 @@ serve    the request completes from the slice. A read hit returns two beats, and
          is acknowledged with one beat
 miss     an MSHR is allocated, the victim way is marked P and a memory read leaves on mem_rd.
          The response comes from the fill.
-recall   the line is U in another core. A RECALL snoop is sent and the request replays.
+recall   the line is U in a core, the requester included. A RECALL snoop is sent and the
+         request replays.
 replay   the request waits in the replay queue for the event that frees it
 =======  =====================================================================================
 
@@ -207,21 +208,24 @@ state.
 
 The replay queue has eight entries. A replayed request waits there for its event and re-enters at
 P0 only then, ahead of new requests. Woken entries are picked round robin, and while a woken entry
-waits for response credit no new request is taken. A new request is picked only while the free replay entries
-outnumber the requests in P1 to P3 that could still replay, and req_ready falls otherwise. This
-keeps the queue from overflowing and keeps spinning entries from taking issue slots.
+waits for response credit no new request is taken. A new request is picked only while the free
+replay entries outnumber the requests in P1 to P4 that could still replay, since the queue is
+written at the end of P4. Otherwise new requests of every partition wait in the two-entry request
+ingress, and req_ready falls when it is full. This keeps the queue from overflowing and keeps
+spinning entries from taking issue slots.
 
 ==========================================================  ==================================
 Cause of a replay                                           Wakes on
 ==========================================================  ==================================
 line has an open miss, or its tag matches a way in P        the fill of the line
-line has an open recall, or is U in the requesting core     the awaited writeback landing
+line has an open recall                                     the awaited writeback landing
 line has a partial-write merge in flight                    the merge written
 line has a snoop still queued                               that snoop's transfer on snp
 line is in the writeback buffer                             that entry drained to memory
 no MSHR free, or the partition's miss quota reached         an MSHR freed
-no writeback-buffer entry free for a dirty victim, or the   a writeback-buffer entry drained
-partition's writeback quota reached
+no writeback-buffer entry free for a dirty victim, or the   a writeback-buffer entry drained, or
+partition's writeback quota reached                         a core writeback landing in its line
+                                                            and returning its reservation
 no snoop-queue entry free                                   a snoop leaving on snp
 every masked way in P or merging                            a fill or a merge written
 ==========================================================  ==================================
@@ -262,10 +266,8 @@ Request from c   Line           Action
 RD_SHARED        I or S         data, presence gains c, S
 RD_UNIQUE        I or S         INVALIDATE to the other holders, data, presence is c alone, U(c)
 WRITE            I or S         INVALIDATE to every holder, merge, dirty, presence cleared, I
-any request      U(d), d not c  RECALL to d, replay until d's writeback lands
-WRITE            U(c)           RECALL to c, replay until c's writeback lands
-RD_SHARED or     U(c)           c's writeback is already on its way, so replay until it lands, with
-RD_UNIQUE                       no snoop
+any request      U(d)           RECALL to d, replay until d's writeback lands. d may be c itself, which
+                                ignores the RECALL when its eviction writeback is already on its way.
 WRITEBACK        U(c)           write the line, dirty becomes dirty OR wbk_dirty, presence cleared, I
 WRITEBACK        anything else  to the writeback buffer and on to memory, slice unchanged
 eviction         dirty          the slice's line to the writeback buffer, and on to memory
@@ -392,7 +394,8 @@ Register block and clock crossings
 
 A 32-bit AHB-Lite slave on hclk holds the way masks, the miss, writeback and occupancy quotas, the
 occupancy counts, error logs for corrected and uncorrected errors, status and an interrupt enable.
-It answers with zero wait states and always OKAY. The error logs, counts and occupancy live in the
+It answers OKAY, with zero wait states except for a transfer sampled while hresetn's synchroniser
+still holds the registers, which waits until they leave reset. The error logs, counts and occupancy live in the
 core domain, and the register block shows snapshots of them.
 
 Configuration crosses to clk through a four-phase request and acknowledge handshake with the data
@@ -591,9 +594,9 @@ total                               14                           1.7392
 
 We first estimated 0.65 mm2 of standard cells before scan. The first synthesis gives 0.92 mm2
 once the buffers that ABC inserts are removed, so the core needs (0.92 + 1.739) / 0.46 = 5.78 mm2.
-At a width to height of 3:2 that is about 2,945 by 1,963 um, and the flow, which snaps to the site
-grid of 0.48 um by 3.78 um, makes it 2,947 by 1,962 um. The flow takes the cell area from the
-synthesized netlist and repeats this sum, so the core follows the netlist as it changes. The die
+At a width to height of 3:2 that is about 2,945 by 1,963 um. The flow takes the cell area from the
+synthesized netlist and repeats this sum, so the core follows the netlist as it changes, and snaps
+it to the site grid of 0.48 um by 3.78 um. On run 44 the core is 2,939.5 by 1,954.3 um. The die
 adds 20 um on every side of the core for the pins and the edge of the supply grid.
 
 Scan flops (sg13g2_sdfrbp_1 at 68.9 um2 instead of 52.6 um2 for about 11,900 flops), timing
@@ -605,41 +608,35 @@ data flow needs it.
 Columns and channels
 --------------------
 
-A halo of 40 um on every macro keeps cells out, so a channel between two macros is 80 um plus its
-cell rows. We size each channel from the cells it must hold and check its horizontal tracks. The
-columns stand against the west and east core edges and run from the south core edge. Two macros
-whose backs face each other have no pins between them, so their halos may overlap and they stand
-20 um apart.
+A halo of 40 um on every macro is a hard placement blockage. Between the two macros of a facing
+pair the flow leaves 100 um, which is both halos and 20 um of rows for the pair's 128 read
+registers and the input drivers and hold cells of both macros, about 12,000 um2 at 75% density
+along the 784 um macro. Every other gap, including two macros that stand back to back, is the two
+halos, 80 um. Each macro is placed on the first row at or above its gap, so the facing gaps are 100.5
+to 103.5 um in the layout and the others 80.8 um. The table gives the stacks of run 44.
 
-==============  =====  ==============================================================================
-Channel         Width  Reason
-==============  =====  ==============================================================================
-data pair       110    128 read registers (8,800 um2 as scan flops), 280 macro inputs with one hold
-                       cell each (4,600 um2) and their drivers (about 1,500 um2) need 14,900 um2.
-                       Seven rows of 784 um (20,700 um2) hold them at 72% density. About 300 wires
-                       leave for the spine and use about two thirds of the Metal3 and Metal5 tracks
-                       of the channel.
-check           100    32 read registers and 108 inputs with hold cells need about 4,000 um2.
-                       Five rows across the 784 um column hold 14,800 um2, and the rows beside the
-                       417 um wide check macro add room.
-tag pair        110    128 read registers, 278 inputs, and the tag correction for P2, as a data pair
-state loop      140    15 rows of about 700 um (39,800 um2) hold the loop, its bypass registers and
-                       the occupancy comparison at about 60% density, which keeps free sites within
-                       50 um of the loop for the first change after freeze
-back to back    20     no pins face each other, only supply stripes and Metal5 routes pass
-==============  =====  ==============================================================================
+=======================  =======================================================================  ===========
+Column                   Stack from the south (gaps in um)                                        Height (um)
+=======================  =======================================================================  ===========
+west                     D_00, 103.5, D_01, 80.8, D_02, 103.5, D_03, 103.5, C_0, 80.8, S_1,        1,804
+                         101.2, S_0
+east                     D_10, 103.5, D_11, 80.8, D_12, 103.5, D_13, 103.5, C_1, 80.8, T_0,        1,767
+                         100.5, T_1
+=======================  =======================================================================  ===========
 
-=======================  ==================================================================  ===========
-Column                   Stack from the south                                                Height (um)
-=======================  ==================================================================  ===========
-west                     D_00, 110, D_01, 20, D_02, 110, D_03, 100, C_0, 20, S1, 140, S0     1,731
-east                     D_10, 110, D_11, 20, D_12, 110, D_13, 100, C_1, 20, T0, 110, T1     1,664
-=======================  ==================================================================  ===========
+The check macro's pins face south, so it faces the back of the data macro below it across a full
+100 um channel, which holds its 32 read registers and 108 inputs with their hold cells (about 4,000
+um2). The state pair has the same 100 um channel as the other pairs. Its channel opens on the
+spine, and the loop, its bypass registers and the occupancy comparison spread from it onto the
+spine. ``make check-loop`` measures the room that is left for a change after freeze as the free
+sites within 50 um of the loop's cells. Run 44 has 20,300 of them (36,832 um2) around the loop's
+150 registers and 973 logic cells, whose middle 90% lie within 1,023 by 106 um beside the state
+pair, and 16,489 (29,918 um2) within 50 um of its registers.
 
-The west column leaves 231 um of the 1,962 um core height spare and the east column 298 um. Each
-column is 784.48 um wide, so the spine between the macro edges is 2,947 - 2 x 784.48 = 1,378 um
-wide, or 1,298 um between the halos. Its vertical tracks (Metal2 and Metal4 at 0.48 um) number
-about 5,700, far above the roughly 800 north-south signals that cross it.
+The west column leaves 150 um of the 1,954 um core height spare and the east column 187 um. Each
+column is 784.48 um wide, so the spine between the macro edges is 2,939.5 - 2 x 784.48 = 1,370.6 um
+wide, or 1,290.6 um between the halos. Its vertical tracks (Metal2 and Metal4 at 0.48 um) number
+about 5,400, far above the roughly 800 north-south signals that cross it.
 
 Cells
 -----
