@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 set hold {}
 set setup {}
 set slew {}
+set sizes {}
 foreach file [glob $reports/fix_*_*.txt] {
   set source [open $file]
   foreach line [split [read $source] "\n"] {
@@ -29,6 +30,7 @@ foreach file [glob $reports/fix_*_*.txt] {
       }
       setup {dict set setup $name $value}
       slew {dict set slew $name $value}
+      size {dict set sizes $name $value}
     }
   }
   close $source
@@ -82,7 +84,18 @@ dict for {name value} $slew {
 }
 puts "slew: $count buffers at SRAM inputs"
 
-# Legal places, then new wires for every net at a new or moved cell
+# Sizes, placed again below with the new cells
+dict for {name master} $sizes {
+  set inst [$block findInst $name]
+  set cell [[ord::get_db] findMaster $master]
+  if {$inst eq "NULL" || $cell eq "NULL"} {
+    error "cannot size $name to $master"
+  }
+  $inst swapMaster $cell
+}
+puts "size: [dict size $sizes] cells sized up"
+
+# Legal places, then new wires for every net at a new, sized or moved cell
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 check_placement -verbose
 set changed {}

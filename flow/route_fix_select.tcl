@@ -65,5 +65,54 @@ if {$corner eq "fast"} {
 }
 close $handle
 
+# Sizes on the extracted parasitics
+# On run 44 two endpoints missed setup at the slow corner by up to 60 ps, on
+# paths from a data bank's read register to rsp_data through drive-1 cells on
+# 47 and 60 fF of routed wire. Setup repair sizes cells on the failing paths
+# only, with no new buffer, and the wires stay as they are. A change after
+# freeze sets fix_keeps_sizes, because the cells that it starts from are frozen.
+if {$corner eq "slow" && $mode eq "func" && ![info exists ::fix_keeps_sizes]} {
+  set size_margin 0.1
+  set size_iterations 200
+  set block [ord::get_db_block]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  routing_layers
+  set_dont_use $::env(REPAIR_DONT_USE_CELLS)
+  set_global_routing_layer_adjustment Metal2 $::env(GROUTE_ADJUST_METAL2)
+  set_global_routing_layer_adjustment Metal3 $::env(GROUTE_ADJUST_METAL3)
+  global_route -start_incremental
+  set wns_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns_before [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  if {$wns_before < $size_margin} {
+    repair_timing -setup -setup_margin $size_margin -repair_tns 100 -skip_pin_swap \
+      -skip_gate_cloning -skip_buffer_removal -skip_buffering -max_iterations $size_iterations
+  }
+  read_spef $::env(FIX_SPEF_PREFIX)_$corner.spef
+  set wns_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns_after [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set handle [open $back/reports/fix_size_slow.txt w]
+  set sized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+      error "sizing added $name"
+    }
+    if {$master ne [dict get $masters $name]} {
+      # listed whole, since the database's names keep their escapes
+      puts $handle [list size $name $master]
+      puts "size: $name [dict get $masters $name] to $master"
+      incr sized
+    }
+  }
+  close $handle
+  puts [format "%s %s: %d cells sized up, setup %.3f ns (TNS %.1f) before, %.3f ns (TNS %.1f) after" \
+    $mode $corner $sized $wns_before $tns_before $wns_after $tns_after]
+}
+
 report_worst_slack -max
 report_worst_slack -min

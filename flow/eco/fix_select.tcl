@@ -5,6 +5,7 @@
 # with its worst slew. On run 17 a net of the change that a cell of the base
 # drives over 227 um reached 3.028 ns, against a limit of 2.507 ns, once it
 # was routed and had taken a diode.
+set ::fix_keeps_sizes 1
 source flow/route_fix_select.tcl
 
 if {$corner eq "slow" && $mode eq "func"} {
