@@ -434,8 +434,7 @@ AHB-Lite during rst_n      transfers are taken normally. Configuration writes ar
                            core domain is ready. STATUS.ready reads 0 within three hclk cycles of the
                            assertion. Other status registers show the last snapshot before the reset until
                            the first one after it, which shows logs, counts and occupancy cleared.
-hresetn asserted           ahb_hresp OKAY, ahb_hrdata 0 and ahb_irq 0, and ahb_hreadyout 1 from the
-                           first rising edge of hclk. Every
+hresetn asserted           ahb_hreadyout 1, ahb_hresp OKAY, ahb_hrdata 0 and ahb_irq 0. Every
                            configuration register returns to its reset value. The core ports keep working.
 after hresetn is released  a transfer sampled on the first or second rising edge of hclk after the release
                            is held with ahb_hreadyout 0 until the registers leave reset, and completes
@@ -466,5 +465,4 @@ The block relies on its environment for the following rules.
   flag.
 * The memory controller answers each read exactly once with the ID it was given, and serves a read
   that follows a writeback of the same line with the written data.
-* The AHB-Lite master makes only 32-bit accesses. During hresetn, ahb_hready is 1 and the master
-  drives IDLE, as AHB-Lite requires.
+* The AHB-Lite master makes only 32-bit accesses.

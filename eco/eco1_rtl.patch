@@ -766,7 +766,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
    // resets
    llc_reset_sync core_reset (
      .clk(clk),
-@@ -405,6 +416,12 @@
+@@ -406,6 +417,12 @@
      .issue(fill_issue),
      .release_valid(fill_release_valid),
      .release_entry(fill_release_entry),
@@ -779,7 +779,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .fill_line(fill_line_data),
      .fill_error(fill_line_error)
    );
-@@ -421,6 +438,7 @@
+@@ -422,6 +439,7 @@
      .fill_line(fill_line),
      .fill_beat(fill_beat),
      .fill_way(fill_way),
@@ -787,7 +787,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .fill_opcode(fill_opcode),
      .fill_core(fill_core),
      .fill_part(fill_part),
-@@ -508,6 +526,7 @@
+@@ -509,6 +527,7 @@
      .op_p2(op_p2),
      .op_p3(op_p3),
      .way_mask(way_mask),
@@ -795,7 +795,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .tag_match(tag_match),
      .tag_corrected(tag_corrected),
      .tag_uncorrectable(tag_uncorrectable),
-@@ -547,6 +566,7 @@
+@@ -548,6 +567,7 @@
      .fill_line(fill_line),
      .fill_beat(fill_beat),
      .fill_way(fill_way),
@@ -803,7 +803,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .fill_opcode(fill_opcode),
      .fill_core(fill_core),
      .fill_part(fill_part),
-@@ -556,6 +576,10 @@
+@@ -557,6 +577,10 @@
      .op_p4(op_p4),
      .data_p4(data_p4),
      .clear_recall(clear_recall),
@@ -814,7 +814,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .fill_data(fill_data),
      .mshr_available(mshr_available),
      .miss_quota_full(miss_quota_full),
-@@ -632,12 +656,31 @@
+@@ -633,12 +657,31 @@
      events[EVENT_SNOOP] = event_snoop;
    end
  
@@ -847,7 +847,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .data_p4(data_p4),
      .wait_events(decision_p4.wait_events),
      .seen_events(seen_events),
-@@ -702,6 +745,7 @@
+@@ -703,6 +746,7 @@
      .response_write0_last(response_write0_last),
      .response_write0_hold(response_write0_hold),
      .response_write0_hold_id(response_write0_hold_id),
@@ -855,7 +855,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .response_write1_valid(response_write1_valid),
      .response_write1_data(response_write1_data),
      .response_write1_error(response_write1_error),
-@@ -710,6 +754,7 @@
+@@ -711,6 +755,7 @@
      .response_write1_last(response_write1_last),
      .response_write1_hold(response_write1_hold),
      .response_write1_hold_id(response_write1_hold_id),
@@ -863,7 +863,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .line_write_valid(line_write_valid),
      .line_write_index(line_write_index),
      .writeback_line_data(writeback_line_data),
-@@ -762,12 +807,14 @@
+@@ -763,12 +808,14 @@
      .command_write_data(command_write_data),
      .command_write_strobe(command_write_strobe),
      .command_ack(command_ack),
@@ -879,7 +879,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .beat0_data(beat0_data),
      .beat0_error(beat0_error),
      .beat1_data(beat1_data),
-@@ -792,6 +839,7 @@
+@@ -793,6 +840,7 @@
      .write0_last(response_write0_last),
      .write0_hold(response_write0_hold),
      .write0_hold_id(response_write0_hold_id),
@@ -887,7 +887,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .write1_valid(response_write1_valid),
      .write1_data(response_write1_data),
      .write1_error(response_write1_error),
-@@ -800,6 +848,7 @@
+@@ -801,6 +849,7 @@
      .write1_last(response_write1_last),
      .write1_hold(response_write1_hold),
      .write1_hold_id(response_write1_hold_id),
@@ -895,7 +895,7 @@ diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
      .release_valid(release_valid),
      .release_id(release_id),
      .rsp_valid(rsp_valid),
-@@ -809,6 +858,7 @@
+@@ -810,6 +859,7 @@
      .rsp_txn(rsp_txn),
      .rsp_err(rsp_err),
      .rsp_last(rsp_last),
@@ -993,7 +993,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  
  Errors and poison
-@@ -836,6 +838,32 @@
+@@ -838,6 +840,32 @@
  The count of a partition can still pass its quota by the misses already decided when over_quota
  rose, at most its miss quota plus the two operations the registered comparison lags by.
  
@@ -1026,7 +1026,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Quota-refusal flags
  -------------------
  
-@@ -869,8 +897,9 @@
+@@ -871,8 +899,9 @@
    response queue keeps issue order.
  * A line whose tag becomes uncorrectable is lost when its way is evicted. The log reports it.
  * A core can get a RECALL for a line that it has already written back, and must ignore it.

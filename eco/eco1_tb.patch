@@ -21,7 +21,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
      int writer;
  
      function line_t line();
-@@ -287,6 +288,7 @@
+@@ -285,6 +286,7 @@
    bit [127:0] stray_fill_data;
    int reads_of[line_t];
    int wb_lines_of[line_t];
@@ -29,7 +29,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
    bit [1:0] wb_errors_of[line_t];
    bit wb_second;
    line_t wb_line;
-@@ -297,6 +299,10 @@
+@@ -295,6 +297,10 @@
    bit quota_checks;
    bit [3:0] part_of_line[line_t];
  
@@ -40,7 +40,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
    // output channel history for the hold rule
    bit rsp_waiting;
    bit [199:0] rsp_held;
-@@ -495,6 +501,7 @@
+@@ -493,6 +499,7 @@
      request.done = 0;
      request.dropped = 0;
      request.errors = 0;
@@ -48,7 +48,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
      request.data = 0;
      request.writer = 0;
      send_queue[core].push_back(request);
-@@ -691,14 +698,16 @@
+@@ -689,14 +696,16 @@
      llc_ref_line record;
      bit expect_error;
      bit sure;
@@ -67,7 +67,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
      end
      if (pair_open && (pair_core != rsp_core || pair_txn != rsp_txn)) begin
        fail($sformatf("beat of core %0d txn %0d came between the two beats of core %0d txn %0d", rsp_core, rsp_txn,
-@@ -728,6 +737,12 @@
+@@ -726,6 +735,12 @@
          end
          request.data[128*beat +: 128] = rsp_data;
          request.errors[beat] = rsp_err;
@@ -80,7 +80,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
          if (beat == 0 && request.op == OP_RD_UNIQUE) begin
            check_unique_grant(request);
          end
-@@ -736,6 +751,13 @@
+@@ -734,6 +749,13 @@
            pair_open = 1;
            pair_core = rsp_core;
            pair_txn = rsp_txn;
@@ -94,7 +94,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
          end else begin
            pair_open = 0;
            record.reading[request.core] = 0;
-@@ -762,12 +784,22 @@
+@@ -760,12 +782,22 @@
          if (rsp_data !== 128'b0) begin
            fail($sformatf("write acknowledgement of core %0d txn %0d carries data", rsp_core, rsp_txn));
          end
@@ -117,7 +117,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
          model.write_done(request.line(), request.address[4], request.wstrb, stamp, request.writer);
          record.writes_open--;
          record.last_write = request.accepted;
-@@ -914,6 +946,7 @@
+@@ -912,6 +944,7 @@
        end
        wb_second = 0;
        wb_lines_of[line] = wb_count(line) + 1;
@@ -125,7 +125,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
        wb_errors_of[line] = {mem_wb_err, wb_first_err};
        model.dram_write_beat(line, 0, wb_first_data, wb_first_err);
        model.dram_write_beat(line, 1, mem_wb_data, mem_wb_err);
-@@ -1252,6 +1285,11 @@
+@@ -1250,6 +1283,11 @@
      read_value = ahb_hrdata;
      if (write) begin
        model.registers.write(address, value);
@@ -137,7 +137,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
      end
      @(negedge hclk);
      ahb_hwdata = 0;
-@@ -1676,6 +1714,10 @@
+@@ -1674,6 +1712,10 @@
      wbk_last_at = 0;
      writer_next = 1;
      quota_checks = 0;
@@ -148,7 +148,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
      response_beats = 0;
      responses = 0;
      snoops = 0;
-@@ -1735,6 +1777,14 @@
+@@ -1733,6 +1775,14 @@
      end
      run_test();
  

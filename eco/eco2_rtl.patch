@@ -11,7 +11,7 @@ diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
  module llc_ahb_slave #(
    parameter int WB_DEPTH = 4
  ) (
-@@ -51,7 +52,8 @@
+@@ -52,7 +53,8 @@
    input  logic [31:0] ue_address,
    input  logic [7:0]  ue_syndrome,
    input  logic [1:0]  ue_source,
@@ -21,7 +21,7 @@ diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
  );
  
    // word addresses
-@@ -72,6 +74,7 @@
+@@ -73,6 +75,7 @@
    localparam logic [9:0] UE_ADDR_WORD      = 10'h00E;
    localparam logic [9:0] UE_INFO_WORD      = 10'h00F;
    localparam logic [9:0] ERR_INJECT_WORD   = 10'h010;
@@ -29,7 +29,7 @@ diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
  
    // reset values
    localparam logic [15:0] WB_QUOTA_RESET = {4{4'(WB_DEPTH)}};
-@@ -95,6 +98,7 @@
+@@ -96,6 +99,7 @@
    logic        write_occ_quota23;
    logic        write_irq_enable;
    logic        write_err_inject;
@@ -37,7 +37,7 @@ diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
  
    logic [15:0] way_mask_next;
    logic [15:0] miss_quota_next;
-@@ -104,6 +108,8 @@
+@@ -105,6 +109,8 @@
    logic [2:0]  irq_enable_next;
    logic [7:0]  inject_data_mask_next;
    logic [5:0]  inject_tag_mask_next;
@@ -46,7 +46,7 @@ diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
    logic [2:0]  irq_status;
    logic        snapshot_fresh;
    logic        ready;
-@@ -165,6 +171,7 @@
+@@ -175,6 +181,7 @@
    assign write_occ_quota23 = write_pending & (write_word == OCC_QUOTA23_WORD);
    assign write_irq_enable = write_pending & (write_word == IRQ_ENABLE_WORD);
    assign write_err_inject = write_pending & (write_word == ERR_INJECT_WORD);
@@ -54,7 +54,7 @@ diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
  
    assign way_mask_next = write_way_mask ? ahb_hwdata[15:0] : way_mask;
    assign miss_quota_next = write_miss_quota ? ahb_hwdata[15:0] : miss_quota;
-@@ -175,6 +182,9 @@
+@@ -185,6 +192,9 @@
    assign inject_data_mask_next = write_err_inject ? ahb_hwdata[7:0] : inject_data_mask;
    assign inject_tag_mask_next = write_err_inject ? ahb_hwdata[13:8] : inject_tag_mask;
  
@@ -64,7 +64,7 @@ diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
    always_ff @(posedge clk or negedge reset_n) begin
      if (!reset_n) begin
        way_mask <= 16'hFFFF;
-@@ -182,6 +192,7 @@
+@@ -192,6 +202,7 @@
        wb_quota <= WB_QUOTA_RESET;
        occ_quota <= {4{OCC_QUOTA_RESET}};
        irq_enable <= '0;
@@ -72,7 +72,7 @@ diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
        inject_data_mask <= '0;
        inject_tag_mask <= '0;
        config_written <= 1'b0;
-@@ -195,6 +206,7 @@
+@@ -205,6 +216,7 @@
        wb_quota <= wb_quota_next;
        occ_quota <= occ_quota_next;
        irq_enable <= irq_enable_next;
@@ -80,7 +80,7 @@ diff -ruN a/rtl/llc_ahb_slave.sv b/rtl/llc_ahb_slave.sv
        inject_data_mask <= inject_data_mask_next;
        inject_tag_mask <= inject_tag_mask_next;
        config_written <= write_way_mask | write_miss_quota | write_wb_quota | write_occ_quota01 | write_occ_quota23 | write_err_inject;
-@@ -242,6 +254,7 @@
+@@ -252,6 +264,7 @@
        UE_ADDR_WORD:     read_value = ue_address;
        UE_INFO_WORD:     read_value = {ue_logged, 21'd0, ue_source, ue_syndrome};
        ERR_INJECT_WORD:  read_value[13:0] = {inject_tag_mask_next, inject_data_mask_next};
@@ -100,7 +100,7 @@ diff -ruN a/rtl/llc_reg_block.sv b/rtl/llc_reg_block.sv
  module llc_reg_block #(
    parameter int WB_DEPTH = 4
  ) (
-@@ -46,12 +48,13 @@
+@@ -47,12 +49,13 @@
    input  logic        ue_valid,
    input  logic [1:0]  ue_source,
    input  logic [31:0] ue_address,
@@ -116,7 +116,7 @@ diff -ruN a/rtl/llc_reg_block.sv b/rtl/llc_reg_block.sv
  
    localparam logic [15:0] WB_QUOTA_RESET = {4{4'(WB_DEPTH)}};
    localparam logic [CONFIG_WIDTH-1:0] CONFIG_RESET = {6'd0, 8'd0, {4{11'd1024}}, WB_QUOTA_RESET, 16'h8888, 16'hFFFF};
-@@ -78,6 +81,7 @@
+@@ -79,6 +82,7 @@
    logic                    status_request;
    logic                    status_acknowledge;
    logic [STATUS_WIDTH-1:0] status_holding;
@@ -124,7 +124,7 @@ diff -ruN a/rtl/llc_reg_block.sv b/rtl/llc_reg_block.sv
  
    // clk side
    logic [CONFIG_WIDTH-1:0] core_config;
-@@ -94,6 +98,7 @@
+@@ -95,6 +99,7 @@
    logic [7:0]              ue_latest_syndrome;
    logic [1:0]              ue_latest_source;
    logic                    ue_logged;
@@ -132,7 +132,7 @@ diff -ruN a/rtl/llc_reg_block.sv b/rtl/llc_reg_block.sv
  
    // snapshot fields on hclk
    logic [43:0]             snapshot_occ_count;
-@@ -109,6 +114,7 @@
+@@ -110,6 +115,7 @@
    logic [7:0]              snapshot_ue_syndrome;
    logic [1:0]              snapshot_ue_source;
    logic                    snapshot_ue_logged;
@@ -140,7 +140,7 @@ diff -ruN a/rtl/llc_reg_block.sv b/rtl/llc_reg_block.sv
  
    // AHB-Lite slave
    llc_ahb_slave #(
-@@ -152,7 +158,8 @@
+@@ -154,7 +160,8 @@
      .ue_address        (snapshot_ue_address),
      .ue_syndrome       (snapshot_ue_syndrome),
      .ue_source         (snapshot_ue_source),
@@ -150,7 +150,7 @@ diff -ruN a/rtl/llc_reg_block.sv b/rtl/llc_reg_block.sv
    );
  
    // configuration to clk
-@@ -227,8 +234,18 @@
+@@ -229,8 +236,18 @@
      .logged          (ue_logged)
    );
  
@@ -170,7 +170,7 @@ diff -ruN a/rtl/llc_reg_block.sv b/rtl/llc_reg_block.sv
                          ue_logged, ue_latest_source, ue_latest_syndrome, ue_latest_address, ue_count,
                          ce_logged, ce_latest_source, ce_latest_syndrome, ce_latest_address, ce_count,
                          over_quota, occ_count};
-@@ -241,7 +258,8 @@
+@@ -243,7 +260,8 @@
      .status      (core_status),
      .acknowledge (status_acknowledge),
      .request     (status_request),
@@ -180,7 +180,7 @@ diff -ruN a/rtl/llc_reg_block.sv b/rtl/llc_reg_block.sv
    );
  
    llc_status_receiver #(
-@@ -256,7 +274,8 @@
+@@ -258,7 +276,8 @@
      .captured    (status_captured)
    );
  
@@ -210,7 +210,7 @@ diff -ruN a/rtl/llc_status_sender.sv b/rtl/llc_status_sender.sv
 diff -ruN a/rtl/ucluelet_llc.sv b/rtl/ucluelet_llc.sv
 --- a/rtl/ucluelet_llc.sv
 +++ b/rtl/ucluelet_llc.sv
-@@ -345,7 +345,8 @@
+@@ -346,7 +346,8 @@
      .ue_valid(ue_valid),
      .ue_source(ue_source),
      .ue_address(ue_address),
@@ -250,7 +250,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/specification.rst b/doc/specification.rst
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -868,9 +868,15 @@
+@@ -870,9 +870,15 @@
  -------------------
  
  Four sticky flags, one per partition, record that a partition's miss or writeback quota refused a

@@ -28,7 +28,7 @@ diff -ruN a/model/llc_ref_pkg.sv b/model/llc_ref_pkg.sv
 diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
 --- a/tb/ucluelet_llc_tb.sv
 +++ b/tb/ucluelet_llc_tb.sv
-@@ -1296,6 +1296,37 @@
+@@ -1294,6 +1294,37 @@
      ahb_busy = 0;
    endtask
  
@@ -66,7 +66,7 @@ diff -ruN a/tb/ucluelet_llc_tb.sv b/tb/ucluelet_llc_tb.sv
    task automatic ahb_write(input bit [11:0] address, input bit [31:0] value);
      bit [31:0] ignored;
      ahb_transfer(1, address, value, ignored);
-@@ -1781,6 +1812,7 @@
+@@ -1779,6 +1810,7 @@
      if ($value$plusargs("then=%s", test_name) && !failed) begin
        case (test_name)
          "occupancy": test_occupancy();

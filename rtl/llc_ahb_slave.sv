@@ -9,6 +9,7 @@ module llc_ahb_slave #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        bus_reset_n,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -127,14 +128,23 @@ module llc_ahb_slave #(
   endfunction
 
   // address phase
-  // These registers have no reset, so that a transfer sampled in the two edges
-  // after hresetn rises, while the synchroniser still holds the registers, is kept.
-  // During hresetn ahb_hready is high and masters drive IDLE, so they clear.
+  // The data-phase flag takes hresetn at the pin, not through the synchroniser,
+  // so that it is 0 from the assertion and keeps a transfer sampled on the two
+  // edges after the release, while the synchroniser still holds the registers.
+  // Its input is 0 on the first edge after the release unless a master starts a
+  // transfer on that very edge.
   assign access = ahb_hsel & ahb_htrans[1] & ahb_hready;
+
+  always_ff @(posedge clk or negedge bus_reset_n) begin
+    if (!bus_reset_n) begin
+      data_phase <= 1'b0;
+    end else if (ahb_hready) begin
+      data_phase <= ahb_hsel & ahb_htrans[1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (ahb_hready) begin
-      data_phase <= ahb_hsel & ahb_htrans[1];
       data_write <= ahb_hwrite;
       data_word <= ahb_haddr[11:2];
     end

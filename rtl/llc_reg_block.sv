@@ -8,6 +8,7 @@ module llc_reg_block #(
 ) (
   input  logic        hclk,
   input  logic        hreset_n,
+  input  logic        hresetn_pin,
   input  logic        clk,
   input  logic        reset_n,
 
@@ -116,6 +117,7 @@ module llc_reg_block #(
   ) u_ahb_slave (
     .clk               (hclk),
     .reset_n           (hreset_n),
+    .bus_reset_n       (hresetn_pin),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),

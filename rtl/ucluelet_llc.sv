@@ -302,6 +302,7 @@ module ucluelet_llc
   ) registers (
     .hclk(hclk),
     .hreset_n(host_reset_n),
+    .hresetn_pin(hresetn),
     .clk(clk),
     .reset_n(reset_n),
     .ahb_hsel(ahb_hsel),

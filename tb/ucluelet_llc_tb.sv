@@ -202,9 +202,7 @@ module ucluelet_llc_tb;
     .ahb_irq        (ahb_irq)
   );
 
-  // Interconnect with a single slave
-  // The bus ready follows the slave only in the slave's data phase and is 1 during hresetn,
-  // since the slave's own address-phase registers have no reset.
+  // Interconnect with a single slave, whose ready is the bus ready only in its data phase
   logic ahb_slave_data_phase;
 
   always @(posedge hclk or negedge hresetn) begin
