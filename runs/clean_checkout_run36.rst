@@ -4,7 +4,9 @@ Run 36: make signoff from a clean checkout of commit 4eab76b
 Run 36 is ``make signoff`` on a clean clone of commit 4eab76b, with an empty HOME and 8 threads
 a stage, on the machine's 15 cores. It rebuilt the base from the RTL, built the first change on
 the routed base and the second on the first, signed off each level and ran the project's checks
-on each. It took more than 5 h 30 min by the time of writing, with a largest resident set of not yet measured, since ``/usr/bin/time`` reports it at the end. Commit 4eab76b carries the
+on each. It had run for more than 5 h 30 min when this was written. The machine was replaced before
+the next session, so the run's end, its exit status, its largest resident set and the second
+change's verdict were never seen. Commit 4eab76b carries the
 sizing of the change's own cells on the extracted parasitics in the routed fix (commit c8d5c00),
 which run 35 built in a working build. The trials of runs 37 to 40 and the working build of runs 41
 to 43 ran beside it; none of run 36's processes was ended by the out-of-memory killer.

@@ -450,3 +450,23 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (router); DRC deck not finished
      - 3,332,010 (cells and macros, final)
      - :doc:`eco_timing_driven_spread`
+   * - 44
+     - sign-off (the mended RTL from synthesis, commit 3947be3, working build; the routed fix sizes 13 cells on failing setup paths); SIGNOFF PASS, 29 passed; ``make check-reset`` fails (``ahb_hreadyout`` unknown before the first hclk edge), mended in commit da7fcbd without a layout. Before the fix sized cells, sign-off read -0.060 ns on 2 endpoints
+     - +0.112 (slow, extracted)
+     - 0
+     - 23.22 (slow, extracted)
+     - +0.027 (fast, extracted)
+     - 0
+     - 0 (862 rules)
+     - 3,305,507 (cells and macros, final)
+     - :doc:`mended_rtl_run44`
+   * - 45
+     - sign-off of the first change after freeze on run 44 (commit 3947be3, working build), ended in DRC and IR with no verdict; slack open (-1.228 ns at the slow corner, under its row), every other check that ran passed; 2,718 cells and 20 fix buffers added
+     - -1.228 (slow, extracted)
+     - -136.5 (slow, extracted)
+     - 23.21 (slow, extracted)
+     - +0.046 (fast, extracted)
+     - not reported (incremental route)
+     - 0 (router); DRC deck not finished
+     - not measured
+     - :doc:`mended_rtl_run44`
