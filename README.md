@@ -15,8 +15,8 @@ flat in IHP SG13G2 with 14 SRAM macros.
 The design as delivered is the frozen RTL with both changes after freeze applied. Five faults of
 that RTL were mended in commit e4853e7, each with a test in the bench that failed before its mend,
 and the layout was built again from synthesis in the working build of commit 3947be3 (run 44,
-`runs/mended_rtl_run44.rst`). Its base signs off: SIGNOFF PASS, 29 checks passed, with nothing
-pending. Of the project's own checks, the four-state reset check fails on it: `ahb_hreadyout` was
+`runs/mended_rtl_run44.rst`). Its base signs off: SIGNOFF PASS, 29 checks passed, with no row of
+`signoff/pending` under it. Of the project's own checks, the four-state reset check fails on it: `ahb_hreadyout` was
 unknown at 4.0 and 10.0 ns, before the first hclk edge, because the AHB-Lite slave's data-phase
 flag of the mend had no reset. Commit da7fcbd gives that flag the hresetn pin's reset. The check
 passes on its synthesized netlist and the bench passes, but no layout of it has been built, so the
@@ -117,19 +117,21 @@ table and a goal of at most 300 cells added or moved.
 
 ## Open items
 
-The base of run 44 passes sign-off with nothing pending. The changes' misses stand in
-`signoff/pending`, a row each, with the figures of the last runs that signed them off, runs 43, 35
-and 36 on the RTL before the mends. Beyond them:
+The misses stand in `signoff/pending`, a row each. The base's reset check has a row of the
+project's own (`base-reset`). The first change's setup row gives run 45's figure, and its other
+rows and the second change's give those of runs 43, 35 and 36, on the RTL before the mends. Beyond
+them:
 
 - The four-state reset check fails on run 44's routed netlist. Commit da7fcbd mends it in the RTL,
   and its layout, at every level, is the next run.
 - Neither change after freeze is signed off. On the RTL before the mends the first change read
   -0.964 ns of setup slack at the slow corner and -0.096 ns at the state macros' port B against the
   +1.0 ns reserve (run 43), with 2,758 cells and 17 diodes added against 300. On run 44's base it
-  adds 2,718 cells and 20 routed-fix buffers, and its routed fix reads -1.221 ns (TNS -135.0 ns)
-  after sizing 38 of its cells (run 45). The worst paths are deep rather than weak: from
-  `address_compare.op_p3` through the change's line compare and some 20 to 30 cells of the change
-  into registers whose enable the uncached WRITE changes, or into the base's next-state logic.
+  adds 2,718 cells and 20 routed-fix buffers, and sign-off reads -1.228 ns (TNS -136.5 ns, 224
+  endpoints, run 45). The worst paths are deep rather than weak: from `state_loop.bypass_2` or
+  `address_compare.op_p3` through the base's hit decode and some 20 to 30 cells of the change's
+  compares into registers whose enable the uncached WRITE changes, or into the base's next-state
+  logic.
   The ways of building it that were tried are in `runs/eco_first_change_trials.rst` and
   `runs/eco_timing_driven_spread.rst`.
 - The second change carries the first change's misses (-1.683 ns on runs 35 and 36). It adds 215
