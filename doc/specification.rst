@@ -596,7 +596,7 @@ We first estimated 0.65 mm2 of standard cells before scan. The first synthesis g
 once the buffers that ABC inserts are removed, so the core needs (0.92 + 1.739) / 0.46 = 5.78 mm2.
 At a width to height of 3:2 that is about 2,945 by 1,963 um. The flow takes the cell area from the
 synthesized netlist and repeats this sum, so the core follows the netlist as it changes, and snaps
-it to the site grid of 0.48 um by 3.78 um. On run 44 the core is 2,939.5 by 1,954.3 um. The die
+it to the site grid of 0.48 um by 3.78 um. On run 46 the core is 2,938.6 by 1,954.3 um. The die
 adds 20 um on every side of the core for the pins and the edge of the supply grid.
 
 Scan flops (sg13g2_sdfrbp_1 at 68.9 um2 instead of 52.6 um2 for about 11,900 flops), timing
@@ -613,7 +613,7 @@ pair the flow leaves 100 um, which is both halos and 20 um of rows for the pair'
 registers and the input drivers and hold cells of both macros, about 12,000 um2 at 75% density
 along the 784 um macro. Every other gap, including two macros that stand back to back, is the two
 halos, 80 um. Each macro is placed on the first row at or above its gap, so the facing gaps are 100.5
-to 103.5 um in the layout and the others 80.8 um. The table gives the stacks of run 44.
+to 103.5 um in the layout and the others 80.8 um. The table gives the stacks of run 46.
 
 =======================  =======================================================================  ===========
 Column                   Stack from the south (gaps in um)                                        Height (um)
@@ -629,13 +629,13 @@ The check macro's pins face south, so it faces the back of the data macro below 
 um2). The state pair has the same 100 um channel as the other pairs. Its channel opens on the
 spine, and the loop, its bypass registers and the occupancy comparison spread from it onto the
 spine. ``make check-loop`` measures the room that is left for a change after freeze as the free
-sites within 50 um of the loop's cells. Run 44 has 20,300 of them (36,832 um2) around the loop's
-150 registers and 973 logic cells, whose middle 90% lie within 1,023 by 106 um beside the state
-pair, and 16,489 (29,918 um2) within 50 um of its registers.
+sites within 50 um of the loop's cells. Run 46 has 21,189 of them (38,445 um2) around the loop's
+150 registers and 901 logic cells, whose middle 90% lie within 990 by 99 um beside the state
+pair, and 17,538 (31,821 um2) within 50 um of its registers.
 
 The west column leaves 150 um of the 1,954 um core height spare and the east column 187 um. Each
-column is 784.48 um wide, so the spine between the macro edges is 2,939.5 - 2 x 784.48 = 1,370.6 um
-wide, or 1,290.6 um between the halos. Its vertical tracks (Metal2 and Metal4 at 0.48 um) number
+column is 784.48 um wide, so the spine between the macro edges is 2,938.6 - 2 x 784.48 = 1,369.6 um
+wide, or 1,289.6 um between the halos. Its vertical tracks (Metal2 and Metal4 at 0.48 um) number
 about 5,400, far above the roughly 800 north-south signals that cross it.
 
 Cells

@@ -470,3 +470,23 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (router); DRC deck not finished
      - not measured
      - :doc:`mended_rtl_run44`
+   * - 46
+     - sign-off (commit e7b2adf, the AHB-Lite slave's data-phase flag cleared at the hresetn pin, from synthesis in the working build, ``make signoff-record``); SIGNOFF PASS, 29 passed; every project check passes, four-state reset included
+     - +0.097 (slow, extracted)
+     - 0
+     - 22.69 (slow, extracted)
+     - +0.017 (fast, extracted)
+     - 0
+     - 0 (862 rules)
+     - 3,310,356 (cells and macros, final)
+     - :doc:`reset_mend_run46`
+   * - 47
+     - sign-off of the first change after freeze on run 46 (commit e7b2adf, working build); SIGNOFF OPEN, 27 passed, slack and goals open under their rows; 2,734 cells and 40 diodes added; ``make check-loop-eco1`` +0.068 ns against the 1.0 ns reserve
+     - -1.171 (slow, extracted)
+     - -102.9 (slow, extracted)
+     - 22.66 (slow, extracted)
+     - +0.034 (fast, extracted)
+     - not reported (incremental route)
+     - 0 (862 rules)
+     - 3,336,206 (cells and macros, final)
+     - :doc:`reset_mend_run46`

@@ -163,7 +163,7 @@ aside, which run after DRC. The project's checks of the change were not run.
 
 The second change's build on the first was ended during its edits, and has no figures.
 
-.. image:: routed.png
+.. image:: routed_run44.png
    :width: 100%
 
 Run 44's routed layout, from ``flow/picture.py``.

@@ -1,19 +1,19 @@
 name,figure,value
 ucluelet_llc,bench_read_hit_gbps,1.92
 ucluelet_llc,bench_read_hit_latency_cycles,7
-ucluelet_llc,cell_area_um2,1.56635e+06
-ucluelet_llc,core_area_um2,5.74459e+06
-ucluelet_llc,die_area_um2,5.95947e+06
-ucluelet_llc,excepted_endpoints,1136
+ucluelet_llc,cell_area_um2,1.5712e+06
+ucluelet_llc,core_area_um2,5.74271e+06
+ucluelet_llc,die_area_um2,5.95677e+06
+ucluelet_llc,excepted_endpoints,1138
 ucluelet_llc,exceptions,18
-ucluelet_llc,hold_slack_ns,0.027307
+ucluelet_llc,hold_slack_ns,0.017457
 ucluelet_llc,max_delays_ns,68.333
 ucluelet_llc,period_ns,8.333
-ucluelet_llc,power_mw,122.693
-ucluelet_llc,setup_slack_ns,0.112083
-ucluelet_llc,synth_cells,103746
-ucluelet_llc,timed_endpoints,59752
-ucluelet_llc,wire_length_um,7.41005e+06
+ucluelet_llc,power_mw,123.208
+ucluelet_llc,setup_slack_ns,0.096709
+ucluelet_llc,synth_cells,103446
+ucluelet_llc,timed_endpoints,59817
+ucluelet_llc,wire_length_um,7.43715e+06
 ucluelet_llc_eco1,bench_read_hit_gbps,1.92
 ucluelet_llc_eco1,bench_read_hit_latency_cycles,7
 ucluelet_llc_eco1,cell_area_um2,1.594e+06

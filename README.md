@@ -8,23 +8,21 @@ partitions with their own way masks and miss, writeback and occupancy quotas. A 
 slave on a 50 MHz fabric clock holds the configuration, counters and error logs. The block is built
 flat in IHP SG13G2 with 14 SRAM macros.
 
-![Routed layout of run 44](runs/routed.png)
+![Routed layout of run 46](runs/routed.png)
 
 ## Status
 
 The design as delivered is the frozen RTL with both changes after freeze applied. Five faults of
 that RTL were mended in commit e4853e7, each with a test in the bench that failed before its mend,
-and the layout was built again from synthesis in the working build of commit 3947be3 (run 44,
-`runs/mended_rtl_run44.rst`). Its base signs off: SIGNOFF PASS, 29 checks passed, with no row of
-`signoff/pending` under it. Of the project's own checks, the four-state reset check fails on it: `ahb_hreadyout` was
-unknown at 4.0 and 10.0 ns, before the first hclk edge, because the AHB-Lite slave's data-phase
-flag of the mend had no reset. Commit da7fcbd gives that flag the hresetn pin's reset. The check
-passes on its synthesized netlist and the bench passes, but no layout of it has been built, so the
-base has to be built and signed off again.
+and the AHB-Lite slave's data-phase flag of that mend is cleared at the hresetn pin from commit
+da7fcbd. The layout of commit e7b2adf, which carries both, was built from synthesis in the working
+build (run 46, `runs/reset_mend_run46.rst`), with both changes after freeze on it (runs 47 and 48).
+Its base signs off: SIGNOFF PASS, 29 checks passed, with no row of `signoff/pending` under it, and
+every project check passes, the four-state reset check included.
 
-The first change after freeze was built on run 44's base (run 45), and its sign-off run was ended
-in DRC to leave the machine to CI. The second change's build on it was ended at its edits. Neither
-has a verdict on the mended RTL.
+Neither change after freeze is signed off. Both read SIGNOFF OPEN, with setup at the slow corner
+and the first change's cell count open under their rows, and the first change's state loop is under
+its reserve.
 
 Release 1.1 (commit 000f3ea, run 33) is the last declared release. It predates the mends, so it
 carries the five faults; `runs/history_to_run43.rst` has its verdicts and figures. No release
@@ -32,44 +30,44 @@ carries the mended RTL, and no clean-checkout `make signoff` has run on it.
 
 | Level | Verdict | Project's checks |
 |---|---|---|
-| Base, run 44 (commit 3947be3) | SIGNOFF PASS: 29 passed, with no row of `signoff/pending` under it | clock insertion and skew, scan flush, size and the state loop's reserve pass; four-state reset fails (`ahb_hreadyout` unknown before the first hclk edge), mended in commit da7fcbd, whose layout is not built |
-| First change after freeze, run 45 on run 44 | no verdict: its sign-off run was ended in DRC and IR. Slack open under its row (-1.228 ns at the slow corner); design, size, structure, placement, antenna, grid, parasitics, electrical, corners, crossings, equivalence, clocks, exceptions, constraints, SDC, frozen, macros, RTL, coverage, LVS, mutants, power and gate simulation passed | not run |
-| Second change after freeze | not built on the mended RTL | not run |
+| Base, run 46 (commit e7b2adf) | SIGNOFF PASS: 29 passed, with no row of `signoff/pending` under it | clock insertion and skew, scan flush, four-state reset, size and the state loop's reserve pass |
+| First change after freeze, run 47 on run 46 | SIGNOFF OPEN: 27 passed; slack (-1.171 ns at the slow corner) and goals (2,734 cells added against 300) open under their rows | clock, scan flush and four-state reset pass; the state loop's reserve (+0.068 ns against 1.0 ns) and the cell count (2,734 cells and 40 diodes) fail, each under its row |
+| Second change after freeze, run 48 on run 47 | no verdict yet: slack open under its row (-1.232 ns at the slow corner); its sign-off run was in DRC when this was written | not run yet |
 
 ## Targets and results
 
-The table gives the targets of the specification against what run 44 measured for the base.
+The table gives the targets of the specification against what run 46 measured for the base.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, func, slow corner, 5% OCV, 250 ps uncertainty | no negative slack | WNS +0.112 ns, TNS 0 | run 44, sign-off |
-| Setup, func, typical and fast corners | no negative slack | +1.909 ns and +2.589 ns | run 44, sign-off |
-| Setup, shift, slow, typical and fast corners | no negative slack | +23.22, +25.92 and +27.42 ns | run 44, sign-off |
-| Hold, both modes, every corner | no negative slack | +0.109 ns slow, +0.076 ns typical, +0.027 ns fast | run 44, sign-off |
-| Slew, capacitance and fanout | Liberty's limits | every limit met at every corner; worst SRAM input slew 0.577 ns against 0.595 ns | run 44, sign-off |
-| State-loop setup slack at the slow corner | at least 1.0 ns | 1.272 ns, with 20,300 free sites (36,832 um2) within 50 um of the loop | run 44, `make check-loop` |
+| Setup, func, slow corner, 5% OCV, 250 ps uncertainty | no negative slack | WNS +0.097 ns, TNS 0 | run 46, sign-off |
+| Setup, func, typical and fast corners | no negative slack | +1.821 ns and +2.555 ns | run 46, sign-off |
+| Setup, shift, slow, typical and fast corners | no negative slack | +22.69, +25.60 and +27.19 ns | run 46, sign-off |
+| Hold, both modes, every corner | no negative slack | +0.156 ns slow, +0.064 ns typical, +0.017 ns fast | run 46, sign-off |
+| Slew, capacitance and fanout | Liberty's limits | every limit met at every corner; worst SRAM input slew 0.579 ns against 0.595 ns | run 46, sign-off |
+| State-loop setup slack at the slow corner | at least 1.0 ns | 1.818 ns, with 21,189 free sites (38,445 um2) within 50 um of the loop | run 46, `make check-loop` |
 | Read-hit latency | at most 7 cycles | 7 | bench, test=workload |
 | Read-hit throughput | 1.92 GB/s | 1.920 GB/s | bench, test=workload |
-| Core clock insertion delay, every sink | at most 3.0 ns | 2.309 ns slow, 1.517 ns typical, 1.061 ns fast | run 44, `make check-clock` |
-| Core clock skew, every sink | at most 0.6 ns | 0.504 ns slow, 0.346 ns typical, 0.253 ns fast | run 44, `make check-clock` |
-| Utilization at the floorplan | 46% | 46.14% | run 44, `make check-size` |
-| Cells as placed | about 31,000 in the requirements; 69,500 within 10% in the specification's corrected plan | 69,719 after detailed placement; 48,820 logic cells in the final database, buffers and ties aside | run 44, `make check-size` and sign-off |
-| Die area | at most 6,000,000 um2 | 5,959,471 um2 (2,979.8 by 2,000.0 um) | run 44, sign-off |
-| Static IR drop per rail | at most 3% | 0.114% on VDD (1.37 mV), 0.191% on VSS (2.3 mV), fed at the points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes | run 44, sign-off |
-| Power on the workload | | 122.7 mW | run 44, sign-off |
-| Global route overflow | none | 0 | run 44 |
-| DRC and LVS | clean | 0 DRC violations (862 rules), LVS passes | run 44, sign-off |
-| Scan chains | 8 on clk within 5%, 1 on hclk | 1,385 or 1,386 flops on chains 0 to 7, 454 on chain 8; flush passes on the routed netlist | run 44, `make check-scan` |
-| No control output unknown after reset | four-state simulation | fails on run 44's routed netlist (`ahb_hreadyout` at 4.0 and 10.0 ns); passes on the synthesized netlist of commit da7fcbd | run 44, `make check-reset` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | run 44, sign-off |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | run 44, sign-off |
+| Core clock insertion delay, every sink | at most 3.0 ns | 2.332 ns slow, 1.530 ns typical, 1.073 ns fast | run 46, `make check-clock` |
+| Core clock skew, every sink | at most 0.6 ns | 0.522 ns slow, 0.351 ns typical, 0.255 ns fast | run 46, `make check-clock` |
+| Utilization at the floorplan | 46% | 46.13% | run 46, `make check-size` |
+| Cells as placed | about 31,000 in the requirements; 69,500 within 10% in the specification's corrected plan | 69,926 after detailed placement; 48,670 logic cells in the final database, buffers and ties aside | run 46, `make check-size` and sign-off |
+| Die area | at most 6,000,000 um2 | 5,956,770 um2 (2,979.1 by 1,999.5 um) | run 46, sign-off |
+| Static IR drop per rail | at most 3% | 0.099% on VDD (1.18 mV), 0.105% on VSS (1.26 mV), fed at the points where the chip's TopMetal2 straps cross the block's TopMetal1 stripes | run 46, sign-off |
+| Power on the workload | | 123.2 mW | run 46, sign-off |
+| Global route overflow | none | 0 | run 46 |
+| DRC and LVS | clean | 0 DRC violations (862 rules), LVS passes | run 46, sign-off |
+| Scan chains | 8 on clk within 5%, 1 on hclk | 1,385 or 1,386 flops on chains 0 to 7, 454 on chain 8; flush passes on the routed netlist | run 46, `make check-scan` |
+| No control output unknown after reset | four-state simulation | passes on the routed netlist | run 46, `make check-reset` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | run 46, sign-off |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | run 46, sign-off |
 
-Die 2,979.8 by 2,000.0 um, core 2,939.5 by 1,954.3 um. The clock figures come from the project's
+Die 2,979.1 by 1,999.5 um, core 2,938.6 by 1,954.3 um. The clock figures come from the project's
 own script over every register and SRAM clock pin on the extracted hand-off views; sign-off's own
 clock check passes too. The cell plan was corrected to the frozen netlist's count, as the
 specification's Cells section explains: the requirements' 31,000 was an estimate made before the
-RTL, and WB_DEPTH is at 2, the accepted setting nearest to it. `runs/signoff.csv` holds run 44's
-base figures, recorded by its sign-off run, and run 35's for both changes after freeze.
+RTL, and WB_DEPTH is at 2, the accepted setting nearest to it. `runs/signoff.csv` holds the
+figures of runs 46, 47 and 48, recorded by their sign-off runs.
 
 ## Using the repository
 
@@ -117,25 +115,20 @@ table and a goal of at most 300 cells added or moved.
 
 ## Open items
 
-The misses stand in `signoff/pending`, a row each. The base's reset check has a row of the
-project's own (`base-reset`). The first change's setup row gives run 45's figure, and its other
-rows and the second change's give those of runs 43, 35 and 36, on the RTL before the mends. Beyond
+The misses stand in `signoff/pending`, a row each, with the figures of runs 47 and 48. Beyond
 them:
 
-- The four-state reset check fails on run 44's routed netlist. Commit da7fcbd mends it in the RTL,
-  and its layout, at every level, is the next run.
-- Neither change after freeze is signed off. On the RTL before the mends the first change read
-  -0.964 ns of setup slack at the slow corner and -0.096 ns at the state macros' port B against the
-  +1.0 ns reserve (run 43), with 2,758 cells and 17 diodes added against 300. On run 44's base it
-  adds 2,718 cells and 20 routed-fix buffers, and sign-off reads -1.228 ns (TNS -136.5 ns, 224
-  endpoints, run 45). The worst paths are deep rather than weak: from `state_loop.bypass_2` or
-  `address_compare.op_p3` through the base's hit decode and some 20 to 30 cells of the change's
-  compares into registers whose enable the uncached WRITE changes, or into the base's next-state
-  logic.
+- Neither change after freeze is signed off. The first change adds 2,734 cells and 40 diodes
+  against 300 on run 46's base, and sign-off reads -1.171 ns at the slow corner (TNS -102.9 ns,
+  173 endpoints, run 47), against -1.228 ns on run 44's base (run 45) and -0.964 ns on run 32's
+  before the mends (run 43). Its state loop has +0.068 ns at the state macros' port B against the
+  1.0 ns reserve. The worst paths are deep rather than weak: from `address_compare.op_p3` or
+  `state_loop.bypass_2` through some 25 to 30 cells of the change's compares and multiplexers into
+  registers whose enable the uncached WRITE changes, or into the base's next-state logic.
   The ways of building it that were tried are in `runs/eco_first_change_trials.rst` and
   `runs/eco_timing_driven_spread.rst`.
-- The second change carries the first change's misses (-1.683 ns on runs 35 and 36). It adds 215
-  cells and 8 diodes, within its goal of 300.
+- The second change carries the first change's paths (-1.232 ns on run 48, with no cell of the
+  second change on the worst path). It adds 245 cells, within its goal of 300.
 - The timing-driven spread of a change takes 10 to 27 minutes a spread in its own session.
 - The bench has five surviving mutants (28 of 30 and 17 of 20 caught, over the bars), listed in the
   sign-off report: a stuck release compare in the response queue, two registers never reset, a
@@ -148,7 +141,8 @@ them:
   the net as left.
 - The timing repair on the routed database (`make eco`) is out of the chain.
 - The hand-off (`make handoff`, `make handoff-eco1`, `make handoff-eco2`) is not part of `make
-  signoff` and has not been built from run 44.
+  signoff`. The views of runs 46, 47 and 48 were written from their
+  databases in the working build.
 - In a working build the patched copies take the checkout's `signoff/` only when their sources
   change. A stage's key includes its command, and with it the cores of `ECO_CPUS`, so every make
   of a working build must use the same `ECO_CPUS`. `make -o eco1 signoff-eco2` does not keep the
