@@ -490,3 +490,13 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (862 rules)
      - 3,336,206 (cells and macros, final)
      - :doc:`reset_mend_run46`
+   * - 48
+     - sign-off of the second change after freeze on run 47 (commit e7b2adf, working build); SIGNOFF OPEN, 28 passed, slack open under its row on the first change's paths; 245 cells and 7 diodes added, within 300; ``make check-loop-eco2`` -0.041 ns against the 1.0 ns reserve
+     - -1.232 (slow, extracted)
+     - -117.4 (slow, extracted)
+     - 22.51 (slow, extracted)
+     - +0.052 (fast, extracted)
+     - not reported (incremental route)
+     - 0 (862 rules)
+     - 3,340,599 (cells and macros, final)
+     - :doc:`reset_mend_run46`

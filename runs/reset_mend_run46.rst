@@ -114,9 +114,6 @@ netlist, where run 44 failed it with two samples:
    state loop: 63 timed pins of 372 on port B, worst setup slack 1.818 ns
    pins under the 1.00 ns margin: 0
 
-The hand-off views of the base (``make handoff``, 6 minutes on 3 cores beside the first change's
-build) were written from this database.
-
 The first change after freeze (run 47)
 --------------------------------------
 
@@ -174,5 +171,59 @@ and the state loop's reserve fail:
    worst path: address_compare.op_p3[19]$_DFF_PN0_/Q to state_loop.state_1.u_macro/B_DIN[7]
    pins under the 1.00 ns margin: 40
 
-The hand-off views of the first change (``make handoff-eco1``) were written from run 47's
-database.
+The second change after freeze (run 48)
+---------------------------------------
+
+The second change was built on run 47 while the first change signed off:
+
+.. code-block:: text
+
+   spread: 147 cells placed from the copy, 2 timing-driven steps
+   estimated slack after repair: slow_setup -1.078 ns, slow_hold +0.244 ns
+   spread: 223 cells placed from the copy, 2 timing-driven steps
+   PASS: 245 cells (2 of them by the routed repair) and 7 diodes added, 0 moved, 252 against the limit of 300
+
+It added 243 cells (147 logic, 20 flops, 76 repair) and the routed fix's 2, and removed 53. Stage
+times: locate 129 s, edits 2,350 s, antennas 574 s, routed fix 574 s.
+
+Its sign-off run gave SIGNOFF OPEN, with 28 checks passed and only slack open under its row:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 135 s
+         fail setup/func/slow_1p08V_125C: -1.2317 ns (at least 0), address_compare.op_p3[19]$_DFF_PN0_/Q to
+         address_compare.writeback_line[4]$_DFFE_PP_/D; 188 of 28822 endpoints miss, by 117.4 ns in all
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN ucluelet_llc_eco2 (not signed off): 28 passed; open: slack
+
+The worst path is the first change's, through the same cells into the same register, and has no
+cell of the second change. It is 0.06 ns slower than on run 47, after the second change's route
+beside it. Setup is +1.468 ns at the typical corner and +2.371 ns at the fast one, shift +22.51 /
++25.48 / +27.14 ns, and hold +0.182 / +0.106 / +0.052 ns. DRC (0), LVS, equivalence, frozen,
+crossings, clocks, IR (0.105% on VSS, 0.122% on VDD) and the electrical limits pass, and power on
+the workload is 124.8 mW.
+
+Of the project's checks, clock insertion and skew (2.347 ns and 0.532 ns at the slow corner), scan
+flush (8 chains of 1,396 to 1,399 flops on clk, 462 on hclk), four-state reset and the cell count
+pass. The state loop's reserve fails on the first change's paths:
+
+.. code-block:: text
+
+   state loop: 63 timed pins of 372 on port B, worst setup slack -0.041 ns
+   worst path: address_compare.op_p3[19]$_DFF_PN0_/Q to state_loop.state_1.u_macro/B_DIN[7]
+   pins under the 1.00 ns margin: 40
+
+What went unchecked
+-------------------
+
+``make signoff-record`` ended with status 1, from the project's checks of the two changes that fail
+under their rows. Its last step gathered the changes' rows into ``runs/signoff.csv``. The
+hand-off views of the three levels (``make handoff``, ``make handoff-eco1`` and ``make
+handoff-eco2``) were written from runs 46, 47 and 48 in the same build, about 6 minutes a level
+on 3 cores, and nothing reads them back beyond the hand-off's own SDC check. No clean-checkout ``make signoff`` has run on this
+commit.
+
+.. image:: routed.png
+   :width: 100%
+
+Run 46's routed layout, from ``flow/picture.py``.

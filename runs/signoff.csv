@@ -16,33 +16,33 @@ ucluelet_llc,timed_endpoints,59817
 ucluelet_llc,wire_length_um,7.43715e+06
 ucluelet_llc_eco1,bench_read_hit_gbps,1.92
 ucluelet_llc_eco1,bench_read_hit_latency_cycles,7
-ucluelet_llc_eco1,cell_area_um2,1.594e+06
+ucluelet_llc_eco1,cell_area_um2,1.59705e+06
 ucluelet_llc_eco1,core_area_um2,5.74271e+06
-ucluelet_llc_eco1,die_area_um2,5.9554e+06
-ucluelet_llc_eco1,eco_cells_added_or_moved,2775
-ucluelet_llc_eco1,excepted_endpoints,1136
+ucluelet_llc_eco1,die_area_um2,5.95677e+06
+ucluelet_llc_eco1,eco_cells_added_or_moved,2734
+ucluelet_llc_eco1,excepted_endpoints,1138
 ucluelet_llc_eco1,exceptions,18
-ucluelet_llc_eco1,hold_slack_ns,0.049165
+ucluelet_llc_eco1,hold_slack_ns,0.034185
 ucluelet_llc_eco1,max_delays_ns,68.333
 ucluelet_llc_eco1,period_ns,8.333
-ucluelet_llc_eco1,power_mw,124.289
-ucluelet_llc_eco1,setup_slack_ns,-1.63994
-ucluelet_llc_eco1,synth_cells,105519
-ucluelet_llc_eco1,timed_endpoints,60085
-ucluelet_llc_eco1,wire_length_um,7.66954e+06
+ucluelet_llc_eco1,power_mw,124.573
+ucluelet_llc_eco1,setup_slack_ns,-1.1714
+ucluelet_llc_eco1,synth_cells,104807
+ucluelet_llc_eco1,timed_endpoints,60159
+ucluelet_llc_eco1,wire_length_um,7.73005e+06
 ucluelet_llc_eco2,bench_read_hit_gbps,1.92
 ucluelet_llc_eco2,bench_read_hit_latency_cycles,7
-ucluelet_llc_eco2,cell_area_um2,1.59769e+06
+ucluelet_llc_eco2,cell_area_um2,1.60145e+06
 ucluelet_llc_eco2,core_area_um2,5.74271e+06
-ucluelet_llc_eco2,die_area_um2,5.9554e+06
-ucluelet_llc_eco2,eco_cells_added_or_moved,215
-ucluelet_llc_eco2,excepted_endpoints,1152
+ucluelet_llc_eco2,die_area_um2,5.95677e+06
+ucluelet_llc_eco2,eco_cells_added_or_moved,245
+ucluelet_llc_eco2,excepted_endpoints,1154
 ucluelet_llc_eco2,exceptions,18
-ucluelet_llc_eco2,hold_slack_ns,0.048806
+ucluelet_llc_eco2,hold_slack_ns,0.0517
 ucluelet_llc_eco2,max_delays_ns,68.333
 ucluelet_llc_eco2,period_ns,8.333
-ucluelet_llc_eco2,power_mw,124.473
-ucluelet_llc_eco2,setup_slack_ns,-1.68266
-ucluelet_llc_eco2,synth_cells,105127
-ucluelet_llc_eco2,timed_endpoints,60181
-ucluelet_llc_eco2,wire_length_um,7.73001e+06
+ucluelet_llc_eco2,power_mw,124.762
+ucluelet_llc_eco2,setup_slack_ns,-1.23172
+ucluelet_llc_eco2,synth_cells,105577
+ucluelet_llc_eco2,timed_endpoints,60255
+ucluelet_llc_eco2,wire_length_um,7.79878e+06

@@ -21,8 +21,9 @@ Its base signs off: SIGNOFF PASS, 29 checks passed, with no row of `signoff/pend
 every project check passes, the four-state reset check included.
 
 Neither change after freeze is signed off. Both read SIGNOFF OPEN, with setup at the slow corner
-and the first change's cell count open under their rows, and the first change's state loop is under
-its reserve.
+and the first change's cell count open under their rows, and both state loops are under their
+reserve. The second change is within its goal of 300 cells, and its worst paths are the first
+change's.
 
 Release 1.1 (commit 000f3ea, run 33) is the last declared release. It predates the mends, so it
 carries the five faults; `runs/history_to_run43.rst` has its verdicts and figures. No release
@@ -32,7 +33,7 @@ carries the mended RTL, and no clean-checkout `make signoff` has run on it.
 |---|---|---|
 | Base, run 46 (commit e7b2adf) | SIGNOFF PASS: 29 passed, with no row of `signoff/pending` under it | clock insertion and skew, scan flush, four-state reset, size and the state loop's reserve pass |
 | First change after freeze, run 47 on run 46 | SIGNOFF OPEN: 27 passed; slack (-1.171 ns at the slow corner) and goals (2,734 cells added against 300) open under their rows | clock, scan flush and four-state reset pass; the state loop's reserve (+0.068 ns against 1.0 ns) and the cell count (2,734 cells and 40 diodes) fail, each under its row |
-| Second change after freeze, run 48 on run 47 | no verdict yet: slack open under its row (-1.232 ns at the slow corner); its sign-off run was in DRC when this was written | not run yet |
+| Second change after freeze, run 48 on run 47 | SIGNOFF OPEN: 28 passed; slack open under its row (-1.232 ns at the slow corner, on the first change's paths); goals pass with 245 cells added | clock, scan flush, four-state reset and the cell count (245 cells and 7 diodes against 300) pass; the state loop's reserve fails under its row (-0.041 ns against 1.0 ns) |
 
 ## Targets and results
 
@@ -128,7 +129,8 @@ them:
   The ways of building it that were tried are in `runs/eco_first_change_trials.rst` and
   `runs/eco_timing_driven_spread.rst`.
 - The second change carries the first change's paths (-1.232 ns on run 48, with no cell of the
-  second change on the worst path). It adds 245 cells, within its goal of 300.
+  second change on the worst path, and -0.041 ns at the state macros' port B). It adds 245 cells
+  and 7 diodes, within its goal of 300.
 - The timing-driven spread of a change takes 10 to 27 minutes a spread in its own session.
 - The bench has five surviving mutants (28 of 30 and 17 of 20 caught, over the bars), listed in the
   sign-off report: a stuck release compare in the response queue, two registers never reset, a
