@@ -495,11 +495,13 @@ assertion may leave one word undefined. This is harmless, because the sweep afte
 line invalid and rewrites every tag.
 
 The other domain needs no part of the reset. A handshake recovers by the two rules above, whatever
-cycle the reset hits. The hclk side sees every rst_n, however short, because the core domain's
-ready level stays low from the assertion until the sweep is done, at least 256 clk cycles or about
-2.1 us, which is far longer than the three hclk cycles its synchroniser needs. Four cycles thus
-leave a margin of three cycles over the clock gates' need, and the chip's reset generators and the
-testbench can drive either reset from their own clock.
+cycle the reset hits. The hclk side sees an rst_n of the minimum length because the core domain's
+ready level (core_up of the configuration receiver) is low from the assertion until the first clk
+edge after the synchronised release, for the pulse and two to three clk cycles more. At four clk
+cycles that is at least about 50 ns, which spans two hclk edges. A shorter rst_n may be missed by
+the hclk side, and the core ports then stay closed. Four cycles also leave a margin of three
+cycles over the clock gates' need, and the chip's reset generators and the testbench can drive
+either reset from their own clock.
 
 
 Scan and test
