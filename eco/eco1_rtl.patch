@@ -692,6 +692,34 @@ diff -ruN a/rtl/llc_state_loop.sv b/rtl/llc_state_loop.sv
        end
        decision.wait_events = wait_events;
        decision.release_credit = ~decision.serve;
+diff -ruN a/rtl/llc_writeback_buffer.sv b/rtl/llc_writeback_buffer.sv
+--- a/rtl/llc_writeback_buffer.sv
++++ b/rtl/llc_writeback_buffer.sv
+@@ -132,13 +132,23 @@
+   end
+ 
+   // entry contents
++  // The address of the entry at the allocation pointer follows allocate_address
++  // while the entry is free, or leaves at this edge, which it can only do when the
++  // buffer is full. It is read only while the entry is valid, so it holds the
++  // allocated line from the allocating edge on, and allocate_valid, which comes
++  // late in P3, reaches none of the 31 bits.
+   for (genvar index = 0; index < WB_DEPTH; index++) begin : g_entry
+     logic [30:0] address;
+     logic [1:0]  partition;
++    logic        address_open;
++
++    assign address_open = (allocate_index == INDEX_BITS'(index)) & (~entry_valid[index] | drained);
+ 
+     always_ff @(posedge clk) begin
+-      if (allocate_valid & (allocate_index == INDEX_BITS'(index))) begin
++      if (address_open) begin
+         address <= allocate_address;
++      end
++      if (allocate_valid & (allocate_index == INDEX_BITS'(index))) begin
+         partition <= allocate_partition;
+       end
+     end
 diff -ruN a/rtl/llc_writeback_quota.sv b/rtl/llc_writeback_quota.sv
 --- a/rtl/llc_writeback_quota.sv
 +++ b/rtl/llc_writeback_quota.sv
@@ -993,7 +1021,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  
  
  Errors and poison
-@@ -838,6 +840,32 @@
+@@ -840,6 +842,32 @@
  The count of a partition can still pass its quota by the misses already decided when over_quota
  rose, at most its miss quota plus the two operations the registered comparison lags by.
  
@@ -1026,7 +1054,7 @@ diff -ruN a/doc/specification.rst b/doc/specification.rst
  Quota-refusal flags
  -------------------
  
-@@ -871,8 +899,9 @@
+@@ -873,8 +901,9 @@
    response queue keeps issue order.
  * A line whose tag becomes uncorrectable is lost when its way is evicted. The log reports it.
  * A core can get a RECALL for a line that it has already written back, and must ignore it.
