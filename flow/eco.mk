@@ -80,12 +80,20 @@ ECO_FIX_REACH = 100
 # change, up to ECO_FIX_SIZE_ITERATIONS moves of setup repair, with every cell
 # of the revision it starts from held; and a buffer beside each drive-1 cell of
 # that revision that drives a cell of the change with over ECO_FIX_DRIVE_SLEW
-# ns of slew and negative setup slack at the slow corner. On run 32's routed
+# ns of slew and negative setup slack at the slow corner, or each cell of the
+# change with no larger size in the kit over ECO_FIX_UNSIZED_SLEW ns. On run 32's routed
 # first change, sizing took 93 cells up in 26 s, and the slow corner read
 # -1.655 ns (TNS -401.0 ns) on the same parasitics against -1.672 ns (TNS
 # -460.1 ns); 13 nets of the base's small cells took a buffer (run 35).
 ECO_FIX_SIZE_ITERATIONS = 600
 ECO_FIX_DRIVE_SLEW = 0.5
+
+# A buffer beside a cell of the change that has no larger size costs a cell
+# against the change's goal and some 0.15 ns of its own. On run 49's first
+# change eight such cells drove over 0.5 ns, from 0.54 to 1.03 ns, and a buffer
+# at each took the change from 2,732 to 2,740 cells; only the xnor2_1 on the
+# worst paths, at 1.03 ns, drove a slew at which the next cell's delay doubles.
+ECO_FIX_UNSIZED_SLEW = 0.9
 
 # Cores of a change's OpenROAD runs, apart from the base's, since make
 # signoff builds and signs off the changes while the base signs off.

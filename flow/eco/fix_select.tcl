@@ -37,9 +37,13 @@ if {$corner eq "slow" && $mode eq "func"} {
 # change's cells alone, every cell of the revision it starts from held, on
 # this corner's parasitics; the wires stay as they are, so the extracted
 # figures hold after it. A cell of the base that drives a net of the change
-# with a drive-1 master and over ECO_FIX_LOAD fF on a failing path is listed
-# as a net, and takes a buffer beside it for every load, since it keeps its
-# size.
+# with a drive-1 master and over ECO_FIX_DRIVE_SLEW ns of slew on a failing
+# path is listed as a net, and takes a buffer beside it for every load, since
+# it keeps its size. So does a cell of the change whose master has no larger
+# size in the kit (xnor2, xor2, nand3, nand4, o21ai and others), which sizing
+# cannot help, over ECO_FIX_UNSIZED_SLEW ns: on run 49's first change an
+# xnor2_1 of the owner compare drove 247 um of wire with 1.03 ns of slew,
+# 0.94 ns, on the worst path and on the state loop's.
 if {$corner eq "slow" && $mode eq "func"} {
   set names_file $back/start_cells.txt
   if {![file exists $names_file]} {
@@ -119,12 +123,16 @@ if {$corner eq "slow" && $mode eq "func"} {
       set drivers [get_pins -of_objects $net -filter "direction==output"]
       if {[llength $drivers] != 1} continue
       set driver [get_cells -of_objects $drivers]
-      if {![dict exists $plain [string map {\\ {}} [get_full_name $driver]]]} continue
-      if {![string match *_1 [get_property $driver ref_name]]} continue
+      set driver_master [get_property $driver ref_name]
+      if {![string match *_1 $driver_master]} continue
+      if {![dict exists $plain [string map {\\ {}} [get_full_name $driver]]] &&
+          [llength [get_lib_cells -quiet [regsub {_1$} $driver_master {_*}]]] != 1} continue
       if {[llength [get_property $drivers clocks]] > 0} continue
       set slack [get_property $drivers slack_max]
       set slew [get_property $drivers slew_max]
-      if {$slack eq "" || $slack >= 0 || $slew <= $::env(ECO_FIX_DRIVE_SLEW)} continue
+      set limit [expr {[dict exists $plain [string map {\\ {}} [get_full_name $driver]]] ?
+        $::env(ECO_FIX_DRIVE_SLEW) : $::env(ECO_FIX_UNSIZED_SLEW)}]
+      if {$slack eq "" || $slack >= 0 || $slew <= $limit} continue
       dict set listed $net_name [list $slew $slack [get_full_name $driver] [get_property $driver ref_name]]
     }
   }
@@ -134,6 +142,6 @@ if {$corner eq "slow" && $mode eq "func"} {
     puts [format "%s %s: %s (%s) drives %s with %.3f ns of slew, setup slack %.3f ns" \
       $mode $corner $driver $master $name $slew $slack]
   }
-  puts "$mode $corner: [dict size $listed] nets of the change driven by a drive-1 cell of the start over $::env(ECO_FIX_DRIVE_SLEW) ns"
+  puts "$mode $corner: [dict size $listed] nets of the change driven by a drive-1 cell of the start over $::env(ECO_FIX_DRIVE_SLEW) ns or by a cell of the change with no larger size over $::env(ECO_FIX_UNSIZED_SLEW) ns"
   close $handle
 }
