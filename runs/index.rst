@@ -500,3 +500,23 @@ propagated, and hold is the worse of the slow and fast corners.
      - 0 (862 rules)
      - 3,340,599 (cells and macros, final)
      - :doc:`reset_mend_run46`
+   * - 49
+     - first change after freeze on run 46's base with the writeback address off the allocation enable (commit 417a25e) and a buffer at the change's xnor2_1 in the routed fix (commit 7b7890a), working build; SIGNOFF OPEN, 27 passed, slack and goals open under their rows; 2,733 cells and 63 diodes added; ``make check-loop-eco1`` +0.135 ns against the 1.0 ns reserve. Run 46's base signed off again at commit 417a25e: SIGNOFF PASS, 29 passed, its figures unchanged
+     - -0.739 (slow, extracted)
+     - -64.9 (slow, extracted)
+     - 22.63 (slow, extracted)
+     - +0.035 (fast, extracted)
+     - not reported (incremental route)
+     - 0 (862 rules)
+     - 3,337,342 (cells and macros, final)
+     - :doc:`writeback_address_run49`
+   * - 50
+     - sign-off of the second change after freeze on run 49 (commit 7b7890a, working build); SIGNOFF OPEN, 28 passed, slack open under its row on the first change's paths; 241 cells and 8 diodes added, within 300; ``make check-loop-eco2`` +0.181 ns against the 1.0 ns reserve
+     - -0.683 (slow, extracted)
+     - -62.0 (slow, extracted)
+     - 22.27 (slow, extracted)
+     - +0.051 (fast, extracted)
+     - not reported (incremental route)
+     - 0 (862 rules)
+     - 3,341,733 (cells and macros, final)
+     - :doc:`writeback_address_run49`

@@ -16,9 +16,11 @@ The design as delivered is the frozen RTL with both changes after freeze applied
 that RTL were mended in commit e4853e7, each with a test in the bench that failed before its mend,
 and the AHB-Lite slave's data-phase flag of that mend is cleared at the hresetn pin from commit
 da7fcbd. The layout of commit e7b2adf, which carries both, was built from synthesis in the working
-build (run 46, `runs/reset_mend_run46.rst`), with both changes after freeze on it (runs 47 and 48).
-Its base signs off: SIGNOFF PASS, 29 checks passed, with no row of `signoff/pending` under it, and
-every project check passes, the four-state reset check included.
+build (run 46, `runs/reset_mend_run46.rst`). Its base signs off: SIGNOFF PASS, 29 checks passed,
+with no row of `signoff/pending` under it, and every project check passes, the four-state reset
+check included. Signed off again at commit 417a25e, it gave the same figures. Both changes after
+freeze are built on it with the first change's patch of commit 417a25e and the routed fix of commit
+7b7890a (runs 49 and 50, `runs/writeback_address_run49.rst`).
 
 Neither change after freeze is signed off. Both read SIGNOFF OPEN, with setup at the slow corner
 and the first change's cell count open under their rows, and both state loops are under their
@@ -32,8 +34,8 @@ carries the mended RTL, and no clean-checkout `make signoff` has run on it.
 | Level | Verdict | Project's checks |
 |---|---|---|
 | Base, run 46 (commit e7b2adf) | SIGNOFF PASS: 29 passed, with no row of `signoff/pending` under it | clock insertion and skew, scan flush, four-state reset, size and the state loop's reserve pass |
-| First change after freeze, run 47 on run 46 | SIGNOFF OPEN: 27 passed; slack (-1.171 ns at the slow corner) and goals (2,734 cells added against 300) open under their rows | clock, scan flush and four-state reset pass; the state loop's reserve (+0.068 ns against 1.0 ns) and the cell count (2,734 cells and 40 diodes) fail, each under its row |
-| Second change after freeze, run 48 on run 47 | SIGNOFF OPEN: 28 passed; slack open under its row (-1.232 ns at the slow corner, on the first change's paths); goals pass with 245 cells added | clock, scan flush, four-state reset and the cell count (245 cells and 7 diodes against 300) pass; the state loop's reserve fails under its row (-0.041 ns against 1.0 ns) |
+| First change after freeze, run 49 on run 46 | SIGNOFF OPEN: 27 passed; slack (-0.739 ns at the slow corner) and goals (2,733 cells added against 300) open under their rows | clock, scan flush and four-state reset pass; the state loop's reserve (+0.135 ns against 1.0 ns) and the cell count (2,733 cells and 63 diodes) fail, each under its row |
+| Second change after freeze, run 50 on run 49 | SIGNOFF OPEN: 28 passed; slack open under its row (-0.683 ns at the slow corner, on the first change's paths); goals pass with 241 cells added | clock, scan flush, four-state reset and the cell count (241 cells and 8 diodes against 300) pass; the state loop's reserve fails under its row (+0.181 ns against 1.0 ns) |
 
 ## Targets and results
 
@@ -68,7 +70,8 @@ own script over every register and SRAM clock pin on the extracted hand-off view
 clock check passes too. The cell plan was corrected to the frozen netlist's count, as the
 specification's Cells section explains: the requirements' 31,000 was an estimate made before the
 RTL, and WB_DEPTH is at 2, the accepted setting nearest to it. `runs/signoff.csv` holds the
-figures of runs 46, 47 and 48, recorded by their sign-off runs.
+figures of the base (run 46, recorded again at commit 417a25e) and of runs 49 and 50, recorded by
+their sign-off runs.
 
 ## Using the repository
 
@@ -119,31 +122,40 @@ table and a goal of at most 300 cells added or moved.
 The misses stand in `signoff/pending`, a row each, with the figures of runs 47 and 48. Beyond
 them:
 
-- Neither change after freeze is signed off. The first change adds 2,734 cells and 40 diodes
-  against 300 on run 46's base, and sign-off reads -1.171 ns at the slow corner (TNS -102.9 ns,
-  173 endpoints, run 47), against -1.228 ns on run 44's base (run 45) and -0.964 ns on run 32's
-  before the mends (run 43). Its state loop has +0.068 ns at the state macros' port B against the
-  1.0 ns reserve. The worst paths are deep rather than weak: from `address_compare.op_p3` or
-  `state_loop.bypass_2` through some 25 to 30 cells of the change's compares and multiplexers into
-  registers whose enable the uncached WRITE changes, or into the base's next-state logic.
-  The ways of building it that were tried are in `runs/eco_first_change_trials.rst` and
-  `runs/eco_timing_driven_spread.rst`.
-- The second change carries the first change's paths (-1.232 ns on run 48, with no cell of the
-  second change on the worst path, and -0.041 ns at the state macros' port B). It adds 245 cells
-  and 7 diodes, within its goal of 300.
+- Neither change after freeze is signed off. The first change adds 2,733 cells and 63 diodes
+  against 300 on run 46's base, and sign-off reads -0.739 ns at the slow corner (TNS -64.9 ns,
+  243 endpoints, run 49). Its state loop has +0.135 ns at the state macros' port B against the
+  1.0 ns reserve. The worst paths are deep rather than weak: from `address_compare.op_p3` through
+  some 24 cells of the change's owner compares, victim choice and miss resources into the
+  writeback buffer's allocation (its entry valid flags, the quota counters, the snoop queue), or
+  into the base's next-state logic. The ways of building it that were tried are in
+  `runs/eco_first_change_trials.rst`, `runs/eco_timing_driven_spread.rst` and
+  `runs/writeback_address_run49.rst`.
+- A cone that the locator rebuilds whole takes the depth that ABC's flat mapping of the changed
+  RTL gives it, and that mapping moves at any edit: with one of the five mends taken back, the
+  first change's writeback address cone read from -0.127 to +0.990 ns without wires, against
+  +0.765 ns with all of them (`runs/writeback_address_run49.rst`). A change's timing can thus move
+  with edits that put no logic on its paths.
+- The second change carries the first change's paths (-0.683 ns on run 50, with no cell of the
+  second change on the worst path, and +0.181 ns at the state macros' port B). Its next group,
+  `completion.decision_p4` at -0.668 ns, ends through four of its cells behind the first change's
+  path. It adds 241 cells and 8 diodes, within its goal of 300.
 - The timing-driven spread of a change takes 10 to 27 minutes a spread in its own session.
 - The bench has five surviving mutants (28 of 30 and 17 of 20 caught, over the bars), listed in the
   sign-off report: a stuck release compare in the response queue, two registers never reset, a
   stuck bank read enable and a stuck term of the fill buffer's order of complete lines. They have
   no better test yet.
 - A sign-off takes up to 10.7 GB beside its DRC runs, and more than three at once, or two beside a
-  change's build, exceed the machine's 47 GB.
+  change's build, exceed the machine's 47 GB. `make signoff` runs the base's and the first
+  change's sign-offs beside the second change's build: in run 49's first `make signoff-record`
+  the kernel ended the second change's build and the first change's sign-off for want of memory,
+  and they were run again, one sign-off beside one build.
 - The routed fix of a change buffers a net over its slew limit on the free place nearest its
   driver. A driver in a full channel between macros has none within 100 um; the stage then lists
   the net as left.
 - The timing repair on the routed database (`make eco`) is out of the chain.
 - The hand-off (`make handoff`, `make handoff-eco1`, `make handoff-eco2`) is not part of `make
-  signoff`. The views of runs 46, 47 and 48 were written from their
+  signoff`. The views of runs 46, 49 and 50 were written from their
   databases in the working build.
 - In a working build the patched copies take the checkout's `signoff/` only when their sources
   change. A stage's key includes its command, and with it the cores of `ECO_CPUS`, so every make
