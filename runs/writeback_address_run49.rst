@@ -259,8 +259,11 @@ What went unchecked
 - The sign-off of the first fix (-0.911 ns) ended in DRC; its DRC, IR, power and gate-level
   simulation have no result. Its slack line and the project's checks of that database are quoted
   above.
-- ``repair_antennas`` stopped in ``setDiodeLoc`` in the first change's antenna stage, and the stage's
-  fallback placed the 63 diodes by hand; the diodes are 23 more than on run 47.
+- ``repair_antennas`` stopped in ``setDiodeLoc`` in the first change's antenna stage, as on run 47,
+  and the stage's fallback placed the diodes by hand. After the first route 52 nets broke the
+  antenna rule, against 32 on run 47, so the change has 63 diodes against 40, and the project's
+  size check counts 2,796 against 2,774: worse, though the cells are one fewer. Why more nets
+  broke the rule was not looked into.
 - ``ECO_FIX_UNSIZED_SLEW`` comes from the eight nets of this one change.
 - The zero-wire figures come from synthesis netlists alone; the base's placement was not compared
   with run 32's, and the trial of run 47's edit list on run 46's base stands for it.
